@@ -1,0 +1,175 @@
+CDR seek and quality-monitor chip
+=================================
+
+The chip sits beside a car radio's main CDR (China Digital Radio) receiver and measures other
+stations while the radio plays. The host retunes a second tuner, the seek tuner, over its own bus
+and then tells this chip over SPI which channel the tuner is on. The chip captures complex baseband
+from the seek tuner's ADC, finds symbol timing and the frequency offset, transforms the symbols,
+searches the beacon over 129 integer-carrier offsets, decodes the system information channel (SIC)
+with a layered min-sum LDPC decoder, measures the modulation error ratio (MER) and the spectrum
+occupancy from the scattered pilots, and writes one 32-bit result word for the channel into a
+result table. An interrupt tells you that the channel is done.
+
+The chip is built in IHP SG13G2 as one flat core of about 31,000 standard cells and nine SRAMs
+inside a ring of 55 pads. You reach it through the SPI port and the pins described in the
+interface guide (:doc:`interface`).
+
+Clock and rates
+---------------
+
+The core runs on one clock of 104.448 MHz (9.574 ns), 128 times the sample rate of 816 ksps.
+Every complex sample leaves 128 core cycles and every ADC word (I or Q) 64. A symbol of 2,048
+useful samples lasts 262,144 core cycles. All timing in this document is at the slow corner
+(1.08 V, 125 C) unless stated.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memories
+     - Job
+   * - Capture front end
+     - ``cdr_capture``
+     - capture banks (ring, then one pair a symbol)
+     - ADC word pairing and crossing, frequency-offset rotator, cyclic-prefix timing, symbol writes
+   * - FFT
+     - ``cdr_fft``
+     - one capture pair
+     - in-place radix-2 transform of 512, 1,024 or 2,048 points, pilot feed
+   * - Correlator
+     - ``cdr_correlator``, ``cdr_corr_lane``
+     - the other pair (read), pilot RAM
+     - beacon search over 129 offsets in ``LANES`` lanes, pilot power, spectrum decision
+   * - SIC loader
+     - ``cdr_sic_loader``
+     - a pair (read)
+     - channel estimate from pilots, correction, QPSK demapping into LLRs
+   * - MER estimator
+     - ``cdr_mer``
+     - none
+     - MER of the corrected SIC values in 0.25 dB steps
+   * - LDPC decoder
+     - ``cdr_ldpc``, ``cdr_ldpc_row``, ``cdr_ldpc_shifter``
+     - LLR RAM, two message RAMs
+     - layered min-sum decoding, parity check, CRC
+   * - Host side
+     - ``cdr_spi``, ``cdr_regs``, ``cdr_sequencer``
+     - result RAM
+     - SPI slave, register file, seek sequencer, interrupt
+   * - Memory BIST
+     - ``cdr_mbist``
+     - all nine
+     - March C- at speed, one flag per memory
+   * - Clocks, resets, test
+     - ``cdr_clock_gate``, ``cdr_clock_mux``, ``cdr_sync``, ``cdr_reset_sync``
+     - none
+     - clock gates, test clock muxes, synchronizers
+
+``cdr_seek_chip`` holds the pads and ``cdr_seek_core``. The lane count ``LANES`` is a parameter of
+``cdr_seek_core`` (2 to 8). It is chosen after the first synthesis so that the synthesized cell
+count, buffers and ties aside, comes nearest 31,000. The run table in ``runs/`` records the counts.
+
+Data flow of a seek
+-------------------
+
+A seek runs in this order, under the control of ``cdr_sequencer``.
+
+#. The pilot RAM is cleared, and the capture front end acquires symbol timing on a ring of 4,096
+   samples that spans both capture pairs. If no lock comes within the acquisition limit, the seek
+   ends with a result that says no station was found.
+#. After lock, the useful samples of each symbol are written into pair 0, pair 1, pair 0 and so on,
+   with the cyclic prefix removed and in bit-reversed order.
+#. Each complete symbol is transformed in place and searched for the beacon, until a beacon is found
+   or the beacon limit is reached.
+#. The 2048/N symbols after the beacon carry the SIC. Each is transformed, and the SIC loader
+   estimates the channel from its pilots, corrects the data bins and writes their LLRs into the LLR
+   RAM. The corrected values also feed the MER estimator.
+#. The LDPC decoder runs as soon as the last SIC symbol is loaded. Meanwhile the next two symbols are
+   transformed with pilot accumulation.
+#. The correlator decides the spectrum mode and sideband occupancy from the pilot power, capture
+   stops, and the result word is written. The interrupt is raised.
+
+The signal definitions (frame, pilots, beacon reference, LDPC code, bit order) are the project's
+own, because the broadcast standard's tables are not part of the reference material. The unit
+sections below give each of them exactly, and the reference model in ``model/`` implements them.
+
+Pair ownership
+--------------
+
+Capture banks 0 and 1 form pair 0, banks 2 and 3 pair 1. Within a pair, index j lives in bank
+parity(j), the XOR of all its bits, at address j/2, so both operands of every radix-2 butterfly are
+in different banks. At any time each pair has exactly one owner: capture, FFT, correlator or SIC
+loader. The sequencer hands a pair over only when its owner reports done, so no cycle-level
+arbitration exists on the banks. Memory BIST owns all nine memories while it runs, and is granted
+only when the sequencer is idle and every unit has released its memories.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Read clock-to-data, slow
+   * - ``u_cap_bank0`` to ``u_cap_bank3``, ``u_pilot_ram``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - 7.25 to 7.39 ns
+   * - ``u_llr_ram``, ``u_msg_ram0``, ``u_msg_ram1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 6.42 to 6.56 ns
+   * - ``u_result_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 5.13 to 5.26 ns
+
+Each macro sits in a wrapper that registers its read data in a flip-flop placed at the macro's pins,
+so every read has a latency of two cycles. The memory section (:doc:`spec/memories`) gives the
+wrapper, its clock gate and the BIST port.
+
+Main sizes and margins
+----------------------
+
+Standard-cell area is about 6,500 scan flip-flops at 64 um2 and 24,500 other cells at 12 um2,
+0.71 mm2, and about 0.83 mm2 after the clock tree and repair. The nine macros cover 1.20 mm2.
+At 56% utilization, the top of the range, the core is 2.03 / 0.56 = 3.63 mm2, about 1,905 um on a
+side. Each side of the die adds the seal-ring offset (70 um), the bond pad (70 um), the pad cell
+(180 um) and a 45 um channel for the core ring, so the die is about 2,635 um square. The east edge
+needs 21 pads of 80 um, 1,680 um of the roughly 2,000 um between its corner cells, so the die is
+core-limited. Until RTL freeze the flow uses a provisional core of about 2,000 um; the outline is
+then set from the measured area at 56%.
+
+The SRAM read sets the tightest budget. A 1,024-word read takes up to 7.39 ns, plus a 5% derate
+(0.37 ns) and 0.3 ns of setup uncertainty, which leaves about 1.5 ns for the wire to the output
+register and its setup. Bank select, forwarding and arithmetic therefore start only after that
+register. No combinational path holds more than one 16 x 16 partial-product tree or one 40-bit add.
+SRAM inputs need up to 1.1 ns of hold at the slow corner and 0.45 ns at the fast one, so the rows
+along each pin edge are kept free for hold buffers, and the flow adds a hold margin of 0.1 ns.
+
+The beacon search takes ceil(129 / LANES) x 2,048 + LANES - 1 cycles plus its pipeline, about
+67,640 at four lanes against the specification's 70,000, scaling inversely with the lane count.
+
+Unit sections
+-------------
+
+.. toctree::
+   :maxdepth: 1
+
+   spec/clocks
+   spec/memories
+   spec/capture
+   spec/fft
+   spec/correlator
+   spec/loader
+   spec/mer
+   spec/ldpc
+   spec/floorplan
+   spec/constraints
+   spec/verification
