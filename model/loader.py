@@ -75,7 +75,7 @@ def equalize(product, power):
 
 
 def demap(value):
-    return saturate((value + 16) >> 5, 127)
+    return saturate((value + 32) >> 6, 127)
 
 
 def data_bins(size, pilot_symbol):

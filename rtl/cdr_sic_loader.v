@@ -185,8 +185,8 @@ function automatic [7:0] demap;
     reg [16:0] biased;
     reg [11:0] quotient_value;
     begin
-        biased = {value[15], value} + 17'd16;
-        quotient_value = biased[16:5];
+        biased = {value[15], value} + 17'd32;
+        quotient_value = {biased[16], biased[16:6]};
         if (!quotient_value[11] && quotient_value[10:0] > 11'd127)
             demap = 8'd127;
         else if (quotient_value[11] && quotient_value[10:0] < 11'h781)

@@ -112,11 +112,12 @@ sums ``G = sum(|re| + |im|)``, then sets::
 
    shift = min(31, max(0, 2 floor(log2 G) - 2 log2 N + 2)),  or 0 when G = 0
 
-which keeps the mean LLR magnitude between about 15 and 45 at every signal level. The value passed
+which keeps the mean LLR magnitude between about 7 and 23 at every signal level, the range in
+which the decoder's 6-bit message magnitudes work best. The value passed
 to the demapper and its LLRs are, per component::
 
    W = sat(floor((Z x 512 + 2^shift) / 2^(shift + 1)))
-   LLR = min(127, max(-127, floor((W + 16) / 32)))
+   LLR = min(127, max(-127, floor((W + 32) / 64)))
 
 where sat limits to -32,767 to 32,767. So W is Z x 2^(8 - shift) rounded to nearest, and a positive
 LLR means bit 0.
