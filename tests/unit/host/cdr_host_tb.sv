@@ -1,0 +1,1146 @@
+// Host side testbench
+
+module cdr_host_tb;
+
+  localparam real PERIOD_NS = 9.574;
+  localparam real SCK_HALF_NS = 50.0;
+  localparam integer LANES = 4;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic spi_sck = 1'b0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic test_mode = 1'b0;
+  wire  spi_miso_pad;
+
+  always #(PERIOD_NS / 2.0) clk = ~clk;
+
+  // Core glue as the core builds it
+  wire        rst_core_n;
+  wire        spi_armed;
+  wire        spi_rst_n = rst_n && !spi_cs_n && spi_armed;
+  logic       datapath_rst_n;
+  wire        control_adc_reset;
+  wire        control_datapath_reset;
+  wire        mbist_running;
+
+  cdr_reset_sync u_core_reset (.clk(clk), .rst_n(rst_n), .scan_mode(1'b0), .rst_sync_n(rst_core_n));
+
+  always @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      datapath_rst_n <= 1'b0;
+    end else begin
+      datapath_rst_n <= !(control_datapath_reset || mbist_running);
+    end
+  end
+
+  // SPI domain
+  wire        spi_miso;
+  wire        request_toggle;
+  wire        request_write;
+  wire [15:0] request_address;
+  wire [31:0] request_data;
+  wire        acknowledge_toggle;
+  wire [31:0] read_word;
+
+  assign spi_miso_pad = spi_cs_n ? 1'bz : spi_miso;
+
+  cdr_spi u_spi (
+    .spi_sck(spi_sck), .spi_rst_n(spi_rst_n), .rst_n(rst_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso),
+    .request_toggle(request_toggle), .request_write(request_write), .request_address(request_address),
+    .request_data(request_data), .acknowledge_toggle(acknowledge_toggle), .read_word(read_word)
+  );
+
+  // Register file
+  wire [7:0]  cfg_channel;
+  wire [1:0]  cfg_size;
+  wire [9:0]  cfg_cp_len;
+  wire [15:0] cfg_freq;
+  wire [15:0] cfg_acq_limit;
+  wire [7:0]  cfg_cp_threshold;
+  wire [3:0]  cfg_beacon_limit;
+  wire [7:0]  cfg_beacon_threshold;
+  wire [7:0]  cfg_band_threshold;
+  wire [5:0]  cfg_max_iter;
+  wire        cfg_early_stop;
+  wire        command_start;
+  wire [2:0]  command_code;
+  wire        command_pair;
+  wire        command_first;
+  wire        command_last;
+  wire        command_pilot_enable;
+  wire        bist_request;
+  wire        result_port_idle;
+  wire        sequencer_idle;
+  wire [3:0]  sequencer_state;
+  wire        bist_start;
+  wire        bist_refused;
+  wire        channel_done;
+  wire        command_done;
+  wire        result_write;
+  wire [7:0]  result_address;
+  wire [31:0] result_data;
+  wire        result_mem_en;
+  wire        result_mem_we;
+  wire [7:0]  result_mem_addr;
+  wire [31:0] result_mem_wdata;
+  wire [31:0] result_mem_rdata;
+  wire        result_clock_enable;
+  wire        irq;
+  wire        mbist_done;
+  wire        mbist_finished;
+  wire        mbist_refused;
+  wire [8:0]  mbist_fail;
+  wire        mbist_fail_any;
+
+  // Unit outputs
+  wire        capture_busy;
+  wire        capture_locked;
+  wire        capture_acq_timeout;
+  wire        capture_symbol_done;
+  wire        capture_symbol_pair;
+  wire        capture_symbol_dropped;
+  wire        capture_raw_done;
+  wire        fft_busy;
+  wire        fft_done;
+  wire        correlator_clear_busy;
+  wire        correlator_search_busy;
+  wire        correlator_decide_busy;
+  wire        correlator_clear_done;
+  wire        correlator_search_done;
+  wire        correlator_decide_done;
+  wire        correlator_found;
+  wire        loader_busy;
+  wire        loader_done;
+  wire [7:0]  mer_value;
+  wire        mer_valid;
+  wire        ldpc_busy;
+  wire        ldpc_done;
+
+  // Result values that only pass through the register file
+  logic [11:0] peak_index = 12'hABC;
+  logic [15:0] cp_metric = 16'h1234;
+  logic [15:0] cfo = 16'h5678;
+  logic [7:0]  offset = 8'hC0;
+  logic [23:0] beacon_metric = 24'h9ABCDE;
+  logic [17:0] search_cycles = 18'h2F0F0;
+  logic [2:0]  spectrum_mode = 3'd5;
+  logic [1:0]  sideband = 2'd2;
+  logic [5:0]  iterations = 6'd17;
+  logic        parity_ok = 1'b1;
+  logic        crc_ok = 1'b0;
+  logic [31:0] sic_word = 32'hDEAD_BEEF;
+
+  cdr_regs #(.LANES(LANES)) u_regs (
+    .clk(clk), .rst_n(rst_core_n),
+    .spi_cs_n(spi_cs_n), .test_mode(test_mode), .spi_armed(spi_armed),
+    .spi_request_toggle(request_toggle), .spi_request_write(request_write),
+    .spi_request_address(request_address), .spi_request_data(request_data),
+    .spi_acknowledge_toggle(acknowledge_toggle), .spi_read_word(read_word),
+    .control_adc_reset(control_adc_reset), .control_datapath_reset(control_datapath_reset),
+    .cfg_channel(cfg_channel), .cfg_size(cfg_size), .cfg_cp_len(cfg_cp_len), .cfg_freq(cfg_freq),
+    .cfg_acq_limit(cfg_acq_limit), .cfg_cp_threshold(cfg_cp_threshold), .cfg_beacon_limit(cfg_beacon_limit),
+    .cfg_beacon_threshold(cfg_beacon_threshold), .cfg_band_threshold(cfg_band_threshold),
+    .cfg_max_iter(cfg_max_iter), .cfg_early_stop(cfg_early_stop),
+    .command_start(command_start), .command_code(command_code), .command_pair(command_pair),
+    .command_first(command_first), .command_last(command_last), .command_pilot_enable(command_pilot_enable),
+    .bist_request(bist_request), .result_port_idle(result_port_idle),
+    .sequencer_idle(sequencer_idle), .sequencer_state(sequencer_state),
+    .bist_start(bist_start), .bist_refused(bist_refused),
+    .channel_done(channel_done), .command_done(command_done),
+    .result_write(result_write), .result_address(result_address), .result_data(result_data),
+    .capture_locked(capture_locked), .capture_peak_index(peak_index), .capture_cp_metric(cp_metric), .capture_cfo(cfo),
+    .correlator_found(correlator_found), .correlator_offset(offset), .correlator_metric(beacon_metric),
+    .correlator_search_cycles(search_cycles), .correlator_mode(spectrum_mode), .correlator_sideband(sideband),
+    .ldpc_iterations(iterations), .ldpc_parity_ok(parity_ok), .ldpc_crc_ok(crc_ok), .ldpc_sic_word(sic_word),
+    .mer_value(mer_value), .mer_valid(mer_valid),
+    .bist_running(mbist_running), .bist_done(mbist_done), .bist_finished(mbist_finished),
+    .bist_fail_any(mbist_fail_any), .bist_refused_flag(mbist_refused), .bist_memory_fail(mbist_fail),
+    .result_mem_en(result_mem_en), .result_mem_we(result_mem_we), .result_mem_addr(result_mem_addr),
+    .result_mem_wdata(result_mem_wdata), .result_mem_rdata(result_mem_rdata), .result_clock_enable(result_clock_enable),
+    .irq(irq)
+  );
+
+  // Sequencer
+  wire        capture_enable;
+  wire        capture_acq_start;
+  wire        capture_raw_start;
+  wire        capture_raw_pair;
+  wire        capture_stop;
+  wire [1:0]  capture_pair_free;
+  wire        fft_enable;
+  wire        fft_start;
+  wire        fft_pilot_enable;
+  wire        correlator_enable;
+  wire        correlator_clear_start;
+  wire        correlator_search_start;
+  wire        correlator_decide_start;
+  wire        correlator_pilot_symbol;
+  wire        loader_enable;
+  wire        loader_start;
+  wire        loader_first;
+  wire        loader_last;
+  wire        loader_pilot_symbol;
+  wire        mer_enable;
+  wire        mer_clear;
+  wire        mer_finish;
+  wire        ldpc_enable;
+  wire        ldpc_start;
+  wire        ldpc_early_stop;
+  wire [1:0]  pair_owner0;
+  wire [1:0]  pair_owner1;
+
+  cdr_sequencer u_sequencer (
+    .clk(clk), .rst_n(datapath_rst_n),
+    .command_start(command_start), .command_code(command_code), .command_pair(command_pair),
+    .command_first(command_first), .command_last(command_last), .command_pilot_enable(command_pilot_enable),
+    .idle(sequencer_idle), .state_code(sequencer_state), .command_done(command_done), .channel_done(channel_done),
+    .bist_request(bist_request), .bist_running(mbist_running), .result_port_idle(result_port_idle),
+    .bist_start(bist_start), .bist_refused(bist_refused),
+    .cfg_size(cfg_size), .cfg_beacon_limit(cfg_beacon_limit), .cfg_channel(cfg_channel), .cfg_early_stop(cfg_early_stop),
+    .result_write(result_write), .result_address(result_address), .result_data(result_data),
+    .capture_enable(capture_enable), .capture_acq_start(capture_acq_start), .capture_raw_start(capture_raw_start),
+    .capture_raw_pair(capture_raw_pair), .capture_stop(capture_stop), .capture_pair_free(capture_pair_free),
+    .capture_busy(capture_busy), .capture_locked(capture_locked), .capture_acq_timeout(capture_acq_timeout),
+    .capture_symbol_done(capture_symbol_done), .capture_symbol_pair(capture_symbol_pair),
+    .capture_symbol_dropped(capture_symbol_dropped), .capture_raw_done(capture_raw_done),
+    .fft_enable(fft_enable), .fft_start(fft_start), .fft_pilot_enable(fft_pilot_enable), .fft_busy(fft_busy), .fft_done(fft_done),
+    .correlator_enable(correlator_enable), .correlator_clear_start(correlator_clear_start),
+    .correlator_search_start(correlator_search_start), .correlator_decide_start(correlator_decide_start),
+    .correlator_pilot_symbol(correlator_pilot_symbol),
+    .correlator_clear_busy(correlator_clear_busy), .correlator_search_busy(correlator_search_busy),
+    .correlator_decide_busy(correlator_decide_busy), .correlator_clear_done(correlator_clear_done),
+    .correlator_search_done(correlator_search_done), .correlator_decide_done(correlator_decide_done),
+    .correlator_found(correlator_found), .correlator_offset(offset), .correlator_mode(spectrum_mode),
+    .correlator_sideband(sideband),
+    .loader_enable(loader_enable), .loader_start(loader_start), .loader_first(loader_first), .loader_last(loader_last),
+    .loader_pilot_symbol(loader_pilot_symbol), .loader_busy(loader_busy), .loader_done(loader_done),
+    .mer_enable(mer_enable), .mer_clear(mer_clear), .mer_finish(mer_finish), .mer_value(mer_value), .mer_valid(mer_valid),
+    .ldpc_enable(ldpc_enable), .ldpc_start(ldpc_start), .ldpc_early_stop(ldpc_early_stop), .ldpc_busy(ldpc_busy),
+    .ldpc_done(ldpc_done), .ldpc_iterations(iterations), .ldpc_parity_ok(parity_ok), .ldpc_crc_ok(crc_ok),
+    .pair_owner0(pair_owner0), .pair_owner1(pair_owner1)
+  );
+
+  // Datapath stand-ins
+  cdr_host_units u_units (
+    .clk(clk), .rst_n(datapath_rst_n),
+    .capture_enable(capture_enable), .fft_enable(fft_enable), .correlator_enable(correlator_enable),
+    .loader_enable(loader_enable), .mer_enable(mer_enable), .ldpc_enable(ldpc_enable),
+    .pair_owner0(pair_owner0), .pair_owner1(pair_owner1),
+    .acq_start(capture_acq_start), .raw_start(capture_raw_start), .raw_pair(capture_raw_pair), .stop(capture_stop),
+    .pair_free(capture_pair_free), .capture_busy(capture_busy), .locked(capture_locked), .acq_timeout(capture_acq_timeout),
+    .symbol_done(capture_symbol_done), .symbol_pair(capture_symbol_pair), .symbol_dropped(capture_symbol_dropped),
+    .raw_done(capture_raw_done),
+    .fft_start(fft_start), .fft_pilot_enable(fft_pilot_enable), .fft_busy(fft_busy), .fft_done(fft_done),
+    .clear_start(correlator_clear_start), .search_start(correlator_search_start), .decide_start(correlator_decide_start),
+    .pilot_symbol(correlator_pilot_symbol), .clear_busy(correlator_clear_busy), .search_busy(correlator_search_busy),
+    .decide_busy(correlator_decide_busy), .clear_done(correlator_clear_done), .search_done(correlator_search_done),
+    .decide_done(correlator_decide_done), .found(correlator_found),
+    .loader_start(loader_start), .loader_first(loader_first), .loader_last(loader_last),
+    .loader_pilot_symbol(loader_pilot_symbol), .loader_busy(loader_busy), .loader_done(loader_done),
+    .mer_clear(mer_clear), .mer_finish(mer_finish), .mer_value(mer_value), .mer_valid(mer_valid),
+    .ldpc_start(ldpc_start), .ldpc_early_stop(ldpc_early_stop), .ldpc_busy(ldpc_busy), .ldpc_done(ldpc_done)
+  );
+
+  // Result table and BIST
+  wire        mbist_active;
+  wire        mbist_enable;
+  wire [8:0]  mbist_men;
+  wire        mbist_wen;
+  wire        mbist_ren;
+  wire [9:0]  mbist_addr;
+  wire        mbist_data;
+
+  cdr_sram_256x32 u_result_ram (
+    .clk(clk), .rst_n(rst_core_n), .scan_en(1'b0), .func_enable(result_clock_enable),
+    .mem_en(result_mem_en), .mem_we(result_mem_we), .mem_addr(result_mem_addr), .mem_wdata(result_mem_wdata),
+    .mem_rdata(result_mem_rdata),
+    .bist_active(mbist_active), .bist_en(mbist_enable), .bist_men(mbist_men[8]), .bist_wen(mbist_wen),
+    .bist_ren(mbist_ren), .bist_addr(mbist_addr[7:0]), .bist_wdata({32{mbist_data}})
+  );
+
+  cdr_mbist u_mbist (
+    .clk(clk), .rst_n(rst_core_n), .start(bist_start), .refuse(bist_refused),
+    .running(mbist_running), .done(mbist_done), .finished(mbist_finished), .refused(mbist_refused),
+    .fail(mbist_fail), .fail_any(mbist_fail_any),
+    .bist_active(mbist_active), .bist_en(mbist_enable), .bist_men(mbist_men), .bist_wen(mbist_wen),
+    .bist_ren(mbist_ren), .bist_addr(mbist_addr), .bist_data(mbist_data),
+    .cap_bank0_rdata(32'd0), .cap_bank1_rdata(32'd0), .cap_bank2_rdata(32'd0), .cap_bank3_rdata(32'd0),
+    .pilot_rdata(32'd0), .llr_rdata(64'd0), .msg0_rdata(64'd0), .msg1_rdata(64'd0), .result_rdata(result_mem_rdata)
+  );
+
+  // Checks and their count
+  int failures = 0;
+  int checks = 0;
+
+  task automatic check(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    checks++;
+    if (seen !== expected) begin
+      failures++;
+      $display("BENCH FAIL %s: read 0x%08h, expected 0x%08h at %0t", what, seen, expected, $time);
+    end
+  endtask
+
+  task automatic check_true(input string what, input logic condition);
+    checks++;
+    if (condition !== 1'b1) begin
+      failures++;
+      $display("BENCH FAIL %s at %0t", what, $time);
+    end
+  endtask
+
+  // SPI master, mode 0, 10 MHz, random phase to the core clock
+  logic [31:0] miso_word;
+  int          release_at_bit = -1;
+  int          raise_select_at_bit = -1;
+  real         select_hold_ns = SCK_HALF_NS;
+  realtime     last_rise_time = 0;
+  realtime     address_rise_time = 0;
+  realtime     channel_change_time = 0;
+  realtime     answer_time = 0;
+
+  logic [7:0] channel_seen = 8'd0;
+  logic       answer_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (cfg_channel != channel_seen) begin
+      channel_change_time = $realtime;
+    end
+    if ((acknowledge_toggle != answer_seen) && (answer_time < address_rise_time)) begin
+      answer_time = $realtime;
+    end
+    channel_seen <= cfg_channel;
+    answer_seen <= acknowledge_toggle;
+  end
+  logic        miso_released = 1'b1;
+
+  task automatic spi_frame(input logic mosi_bits[$], output logic miso_bits[$]);
+    miso_bits = {};
+    #($urandom_range(0, 20000) * 1ps);
+    spi_cs_n = 1'b0;
+    #(100ns + $urandom_range(0, 5000) * 1ps);
+    foreach (mosi_bits[index]) begin
+      if (index == raise_select_at_bit) begin
+        break;
+      end
+      if (index == release_at_bit) begin
+        rst_n = 1'b1;
+      end
+      spi_mosi = mosi_bits[index];
+      #(SCK_HALF_NS * 1ns);
+      spi_sck = 1'b1;
+      last_rise_time = $realtime;
+      if (index == 23) begin
+        address_rise_time = $realtime;
+      end
+      miso_bits.push_back(spi_miso_pad);
+      if (index == mosi_bits.size() - 1) begin
+        #(select_hold_ns * 1ns);
+      end else begin
+        #(SCK_HALF_NS * 1ns);
+      end
+      spi_sck = 1'b0;
+    end
+    #(1ns);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(200ns + $urandom_range(0, 20000) * 1ps);
+  endtask
+
+  function automatic void push_bits(ref logic bits[$], input logic [31:0] value, input int width);
+    for (int bit_index = width - 1; bit_index >= 0; bit_index--) begin
+      bits.push_back(value[bit_index]);
+    end
+  endfunction
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] words[$]);
+    logic mosi_bits[$];
+    logic miso_bits[$];
+    push_bits(mosi_bits, 32'h02, 8);
+    push_bits(mosi_bits, address, 16);
+    foreach (words[index]) begin
+      push_bits(mosi_bits, words[index], 32);
+    end
+    spi_frame(mosi_bits, miso_bits);
+    foreach (miso_bits[index]) begin
+      if (miso_bits[index] !== 1'b0) begin
+        failures++;
+        $display("BENCH FAIL MISO not 0 in a write frame at bit %0d", index);
+        break;
+      end
+    end
+  endtask
+
+  task automatic spi_write_one(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] words[$];
+    words = {value};
+    spi_write(address, words);
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, input int count, output logic [31:0] words[$]);
+    logic mosi_bits[$];
+    logic miso_bits[$];
+    logic [31:0] value;
+    push_bits(mosi_bits, 32'h03, 8);
+    push_bits(mosi_bits, address, 16);
+    push_bits(mosi_bits, $urandom(), 8);
+    for (int word = 0; word < count; word++) begin
+      push_bits(mosi_bits, $urandom(), 32);
+    end
+    spi_frame(mosi_bits, miso_bits);
+    words = {};
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (miso_bits[bit_index] !== 1'b0) begin
+        failures++;
+        $display("BENCH FAIL MISO not 0 before the data at bit %0d", bit_index);
+        break;
+      end
+    end
+    for (int word = 0; word < count; word++) begin
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        value[31 - bit_index] = miso_bits[32 + 32 * word + bit_index];
+      end
+      words.push_back(value);
+    end
+  endtask
+
+  task automatic spi_read_one(input logic [15:0] address, output logic [31:0] value);
+    logic [31:0] words[$];
+    spi_read(address, 1, words);
+    value = words[0];
+  endtask
+
+  // Watch MISO between frames
+  always @(spi_cs_n or spi_miso_pad) begin
+    if (spi_cs_n && (spi_miso_pad !== 1'bz)) begin
+      miso_released = 1'b0;
+    end
+  end
+
+  // Count cycles, interrupts and result writes
+  int cycle = 0;
+  int channel_dones = 0;
+  int command_dones = 0;
+  int result_writes = 0;
+  logic [31:0] last_result = 32'd0;
+  logic [7:0]  last_result_address = 8'd0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (channel_done) channel_dones++;
+    if (command_done) command_dones++;
+    if (result_write) begin
+      result_writes++;
+      last_result = result_data;
+      last_result_address = result_address;
+    end
+  end
+
+  // Reset the chip
+  task automatic chip_reset();
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_sck = 1'b0;
+    #(50ns + $urandom_range(0, 10000) * 1ps);
+    rst_n = 1'b1;
+    #(300ns);
+  endtask
+
+  task automatic wait_idle(input int limit_cycles);
+    int waited = 0;
+    logic [31:0] status;
+    do begin
+      #(2us);
+      spi_read_one(16'h0004, status);
+      waited += 300;
+    end while (status[0] && (waited < limit_cycles));
+    check_true("sequencer back to idle", !status[0]);
+  endtask
+
+  // Reset values and register access
+  logic held_acknowledge;
+
+  task automatic test_registers();
+    logic [31:0] words[$];
+    logic [31:0] expected[$];
+    logic [31:0] value;
+    $display("registers: reset values by a burst read of 0x000 to 0x00F");
+    expected = {32'hCD5E_0001, LANES, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+                32'({10'd256, 2'd2}), 32'd0, 32'({4'd4, 8'd64, 16'd3072}), 32'({8'd48, 8'd80}),
+                32'({1'b1, 2'd0, 6'd20}), 32'd0, 32'd0, 32'd0};
+    spi_read(16'h0000, 16, words);
+    foreach (expected[index]) begin
+      check($sformatf("reset value of 0x%03h", index), words[index], expected[index]);
+    end
+
+    $display("registers: result registers pass the unit outputs");
+    spi_read(16'h0010, 12, words);
+    check("CAPTURE_RESULT", words[0], {cp_metric, 4'd0, peak_index});
+    check("CFO", words[1], {16'd0, cfo});
+    check("BEACON_RESULT", words[2], {23'd0, 1'b0, offset});
+    check("BEACON_METRIC", words[3], {8'd0, beacon_metric});
+    check("SEARCH_CYCLES", words[4], {14'd0, search_cycles});
+    check("SPECTRUM", words[5], {26'd0, sideband, 1'b0, spectrum_mode});
+    check("LDPC_RESULT", words[6], {22'd0, crc_ok, parity_ok, 2'd0, iterations});
+    check("SIC_WORD", words[7], sic_word);
+    check("MER", words[8], 32'd0);
+    check("BIST_STATUS", words[9], 32'd0);
+    check("0x01A unmapped", words[10], 32'd0);
+    check("0x01B unmapped", words[11], 32'd0);
+
+    $display("registers: write and read back every writable field");
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] pattern[$];
+      pattern = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+      spi_write_one(16'h0006, pattern[0]);
+      spi_write_one(16'h0007, pattern[1]);
+      spi_write_one(16'h0009, pattern[2]);
+      spi_write_one(16'h000A, pattern[3]);
+      spi_write_one(16'h000B, pattern[4]);
+      spi_write_one(16'h000C, pattern[5]);
+      spi_read(16'h0006, 7, words);
+      check("IRQ_ENABLE", words[0], pattern[0] & 32'h7);
+      check("CHANNEL", words[1], pattern[1] & 32'hFF);
+      check("FREQ_OFFSET", words[3], pattern[2] & 32'hFFFF);
+      check("ACQ_CFG", words[4], pattern[3] & 32'h0FFF_FFFF);
+      check("CORR_CFG", words[5], pattern[4] & 32'hFFFF);
+      check("LDPC_CFG", words[6], pattern[5] & 32'h13F);
+    end
+
+    $display("registers: a burst write across SYMBOL_CFG to LDPC_CFG");
+    expected = {32'({10'd100, 2'd1}), 32'h0000_1234, 32'({4'd3, 8'd50, 16'd77}), 32'h0000_2211, 32'h0000_0108};
+    spi_write(16'h0008, expected);
+    spi_read(16'h0008, 5, words);
+    foreach (expected[index]) begin
+      check($sformatf("burst word %0d", index), words[index], expected[index]);
+    end
+
+    $display("registers: read-only and unmapped addresses ignore writes");
+    spi_write_one(16'h0000, 32'h1234_5678);
+    spi_write_one(16'h0001, 32'hFFFF_FFFF);
+    spi_write_one(16'h0004, 32'hFFFF_FFFF);
+    spi_write_one(16'h0010, 32'hFFFF_FFFF);
+    spi_write_one(16'h00FF, 32'hFFFF_FFFF);
+    spi_write_one(16'h0200, 32'hFFFF_FFFF);
+    spi_write_one(16'hFFFF, 32'hFFFF_FFFF);
+    spi_read_one(16'h0000, value);
+    check("ID after a write", value, 32'hCD5E_0001);
+    spi_read_one(16'h0001, value);
+    check("CAPABILITY after a write", value, LANES);
+    spi_read_one(16'h0004, value);
+    check("STATUS after a write", value, 32'd0);
+    spi_read_one(16'h0003, value);
+    check("COMMAND reads 0", value, 32'd0);
+    spi_read_one(16'h0200, value);
+    check("0x200 reads 0", value, 32'd0);
+    spi_read_one(16'hFFFF, value);
+    check("0xFFFF reads 0", value, 32'd0);
+
+    $display("registers: an unknown command byte makes the frame ignored");
+    begin
+      logic mosi_bits[$];
+      logic miso_bits[$];
+      push_bits(mosi_bits, 32'h0A, 8);
+      push_bits(mosi_bits, 16'h0007, 16);
+      push_bits(mosi_bits, 32'h0000_0055, 32);
+      spi_write_one(16'h0007, 32'h11);
+      spi_frame(mosi_bits, miso_bits);
+      spi_read_one(16'h0007, value);
+      check("CHANNEL after an unknown command", value, 32'h11);
+    end
+
+    $display("registers: a partial word at the end of a write frame is discarded");
+    begin
+      logic mosi_bits[$];
+      logic miso_bits[$];
+      push_bits(mosi_bits, 32'h02, 8);
+      push_bits(mosi_bits, 16'h0006, 16);
+      push_bits(mosi_bits, 32'h0000_0005, 32);
+      push_bits(mosi_bits, 32'h0000_00FF, 31);
+      spi_frame(mosi_bits, miso_bits);
+      spi_read(16'h0006, 2, words);
+      check("IRQ_ENABLE from the whole word", words[0], 32'h5);
+      check("CHANNEL untouched by the partial word", words[1], 32'h11);
+    end
+
+    $display("registers: a read whose acknowledge is held back returns all ones");
+    held_acknowledge = u_regs.spi_acknowledge_toggle;
+    force u_regs.spi_acknowledge_toggle = held_acknowledge;
+    spi_read(16'h0000, 1, words);
+    release u_regs.spi_acknowledge_toggle;
+    check("word without an acknowledge", words[0], 32'hFFFF_FFFF);
+    spi_read(16'h0000, 2, words);
+    check("ID once the acknowledge flows again", words[0], 32'hCD5E_0001);
+    check("CAPABILITY once the acknowledge flows again", words[1], LANES);
+
+    $display("registers: write and read latency in core cycles, 40 of each");
+    begin
+      real write_worst = 0;
+      real read_worst = 0;
+      real table_worst = 0;
+      for (int round = 0; round < 40; round++) begin
+        spi_write_one(16'h0007, 32'h80 + round);
+        write_worst = ((channel_change_time - last_rise_time) / PERIOD_NS > write_worst) ?
+          (channel_change_time - last_rise_time) / PERIOD_NS : write_worst;
+        spi_read_one(16'h0007, value);
+        read_worst = ((answer_time - address_rise_time) / PERIOD_NS > read_worst) ?
+          (answer_time - address_rise_time) / PERIOD_NS : read_worst;
+        spi_read_one(16'h0100 + round, value);
+        table_worst = ((answer_time - address_rise_time) / PERIOD_NS > table_worst) ?
+          (answer_time - address_rise_time) / PERIOD_NS : table_worst;
+      end
+      $display("registers: worst write %.2f, register read %.2f, table read %.2f cycles after the sampling edge",
+               write_worst, read_worst, table_worst);
+      check_true("write lands within 16 cycles", write_worst <= 16.0);
+      check_true("register read answered within 16 cycles", read_worst <= 16.0);
+      check_true("table read answered within 16 cycles", table_worst <= 16.0);
+    end
+
+    $display("registers: CONTROL");
+    spi_write_one(16'h0002, 32'hFFFF_FFFF);
+    spi_read_one(16'h0002, value);
+    check("CONTROL", value, 32'h3);
+    check_true("adc_reset driven", control_adc_reset);
+    check_true("datapath_reset driven", control_datapath_reset);
+    spi_write_one(16'h0002, 32'h0);
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
+  // Result table over SPI
+  task automatic test_table();
+    logic [31:0] words[$];
+    logic [31:0] expected[$];
+    logic [31:0] value;
+    $display("table: burst write of all 256 words");
+    expected = {};
+    for (int index = 0; index < 256; index++) begin
+      expected.push_back($urandom());
+    end
+    spi_write(16'h0100, expected);
+    $display("table: burst read of all 256 words");
+    spi_read(16'h0100, 256, words);
+    foreach (expected[index]) begin
+      check($sformatf("RESULT[%0d]", index), words[index], expected[index]);
+    end
+    $display("table: single accesses at random addresses");
+    for (int round = 0; round < 40; round++) begin
+      int address = $urandom_range(0, 255);
+      logic [31:0] data = $urandom();
+      if ($urandom_range(0, 1)) begin
+        spi_write_one(16'h0100 + address, data);
+        expected[address] = data;
+      end
+      spi_read_one(16'h0100 + address, value);
+      check($sformatf("RESULT[%0d] single", address), value, expected[address]);
+    end
+    $display("table: a burst read that runs from the table into unmapped space");
+    spi_read(16'h01FE, 4, words);
+    check("RESULT[254]", words[0], expected[254]);
+    check("RESULT[255]", words[1], expected[255]);
+    check("0x200", words[2], 32'd0);
+    check("0x201", words[3], 32'd0);
+    $display("table: a burst read from the registers into the table");
+    spi_read(16'h00FE, 3, words);
+    check("0x0FE", words[0], 32'd0);
+    check("0x0FF", words[1], 32'd0);
+    check("RESULT[0]", words[2], expected[0]);
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
+  // Chip reset released inside a frame, at every bit position
+  task automatic test_reset_frame();
+    logic [31:0] value;
+    logic mosi_bits[$];
+    logic miso_bits[$];
+    $display("reset_frame: rst_n released at each bit of a 56-bit write frame");
+    for (int position = 0; position < 56; position++) begin
+      rst_n = 1'b0;
+      #(50ns);
+      mosi_bits = {};
+      push_bits(mosi_bits, 32'h02, 8);
+      push_bits(mosi_bits, 16'h0007, 16);
+      push_bits(mosi_bits, 32'h0000_00A5, 32);
+      release_at_bit = position;
+      spi_frame(mosi_bits, miso_bits);
+      release_at_bit = -1;
+      spi_read_one(16'h0007, value);
+      check($sformatf("CHANNEL after a write frame cut by reset release at bit %0d", position), value, 32'd0);
+      spi_write_one(16'h0007, position + 1);
+      spi_read_one(16'h0007, value);
+      check($sformatf("first frame after reset release at bit %0d", position), value, position + 1);
+    end
+
+    $display("reset_frame: rst_n released at each bit of a 64-bit read frame");
+    for (int position = 0; position < 64; position++) begin
+      rst_n = 1'b0;
+      #(50ns);
+      mosi_bits = {};
+      push_bits(mosi_bits, 32'h03, 8);
+      push_bits(mosi_bits, 16'h0000, 16);
+      push_bits(mosi_bits, 32'h0, 8);
+      push_bits(mosi_bits, 32'h0, 32);
+      release_at_bit = position;
+      spi_frame(mosi_bits, miso_bits);
+      release_at_bit = -1;
+      value = 32'd0;
+      foreach (miso_bits[index]) begin
+        value[0] = value[0] | (miso_bits[index] !== 1'b0);
+      end
+      check($sformatf("MISO of a read frame cut by reset release at bit %0d", position), value, 32'd0);
+      spi_read_one(16'h0000, value);
+      check($sformatf("ID in the first frame after reset release at bit %0d", position), value, 32'hCD5E_0001);
+    end
+
+    $display("reset_frame: rst_n asserted inside a burst write");
+    spi_write_one(16'h0007, 32'h3C);
+    fork
+      begin
+        logic [31:0] words[$];
+        words = {32'h1, 32'h2, 32'h3, 32'h4};
+        spi_write(16'h0100, words);
+      end
+      begin
+        #(3us);
+        rst_n = 1'b0;
+        #(1us);
+        rst_n = 1'b1;
+      end
+    join
+    spi_read_one(16'h0007, value);
+    check("CHANNEL back to reset value after rst_n", value, 32'd0);
+    spi_read_one(16'h0102, value);
+    check("RESULT[2] never written after rst_n", value === 32'h3 ? 32'hBAD : 32'h0, 32'h0);
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
+  // SPI domain reset alone: spi_cs_n rising inside a frame
+  task automatic test_select_reset();
+    logic [31:0] value;
+    logic [31:0] words[$];
+    $display("select_reset: spi_cs_n raised at each bit of a two-word write");
+    for (int position = 0; position <= 88; position++) begin
+      spi_write_one(16'h0007, 32'hEE);
+      spi_write_one(16'h0006, 32'h0);
+      words = {32'h0000_0003, 32'h0000_0011};
+      raise_select_at_bit = position;
+      spi_write(16'h0006, words);
+      raise_select_at_bit = -1;
+      spi_read(16'h0006, 2, words);
+      check($sformatf("IRQ_ENABLE after spi_cs_n rose at bit %0d", position), words[0], (position >= 56) ? 32'h3 : 32'h0);
+      check($sformatf("CHANNEL after spi_cs_n rose at bit %0d", position), words[1], (position >= 88) ? 32'h11 : 32'hEE);
+    end
+    $display("select_reset: spi_cs_n raised 10 ns after the last SCK edge of a write");
+    select_hold_ns = 9.0;
+    for (int round = 0; round < 20; round++) begin
+      logic [31:0] data = $urandom();
+      spi_write_one(16'h0100 + round, data);
+      spi_read_one(16'h0100 + round, value);
+      check($sformatf("RESULT[%0d] written by a frame that ends at once", round), value, data);
+    end
+    select_hold_ns = SCK_HALF_NS;
+
+    $display("select_reset: spi_cs_n raised inside a read, then a read at once");
+    for (int position = 0; position < 70; position += 3) begin
+      raise_select_at_bit = position;
+      spi_read(16'h0000, 2, words);
+      raise_select_at_bit = -1;
+      spi_read_one(16'h0001, value);
+      check($sformatf("CAPABILITY after a read cut at bit %0d", position), value, LANES);
+    end
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
+  // Step commands
+  task automatic issue(input logic [31:0] command);
+    spi_write_one(16'h0003, command);
+  endtask
+
+  task automatic test_commands();
+    logic [31:0] value;
+    logic [31:0] words[$];
+    $display("commands: interrupt enables and raw capture into pair 1");
+    spi_write_one(16'h0006, 32'h7);
+    issue(32'h12);
+    spi_read_one(16'h0004, value);
+    check("STATUS while the raw capture runs", value & 32'hF7, {24'd0, 4'd9, 4'b0001});
+    wait_idle(5000);
+    check("raw captures", u_units.raw_runs, 1);
+    spi_read_one(16'h0005, value);
+    check("IRQ_STATUS after a step command", value, 32'h2);
+    check_true("irq pin raised", irq);
+    spi_write_one(16'h0005, 32'h2);
+    spi_read_one(16'h0005, value);
+    check("IRQ_STATUS cleared", value, 32'h0);
+    #(100ns);
+    check_true("irq pin dropped", !irq);
+
+    $display("commands: FFT on pair 0 with and without pilots");
+    issue(32'h03);
+    wait_idle(5000);
+    issue(32'h93);
+    wait_idle(5000);
+    check("FFT runs", u_units.fft_runs, 2);
+    check("FFT pair", u_units.fft_pair_log[0], 2'b01);
+    check("FFT without pilots", u_units.fft_log[0][2], 1'b0);
+    check("FFT with pilots, symbol 0, correlator clocked", u_units.fft_log[1], 3'b101);
+
+    $display("commands: beacon search on pair 1");
+    issue(32'h14);
+    wait_idle(5000);
+    check("search pair", u_units.search_pair_log[0], 2'b10);
+
+    $display("commands: SIC load from pair 0, first and last");
+    issue(32'h65);
+    wait_idle(5000);
+    check("loads", u_units.load_runs, 1);
+    check("load flags first, last, pilot symbol 1", u_units.load_log[0], 4'b1110);
+    check("MER cleared and finished", {u_units.mer_clears, u_units.mer_finishes}, {32'd1, 32'd1});
+    spi_read_one(16'h0018, value);
+    check("MER register after a last load", value, 32'h15A);
+
+    $display("commands: decode");
+    issue(32'h06);
+    wait_idle(5000);
+    check("decodes", u_units.decode_runs, 1);
+    check("decode early stop from LDPC_CFG", u_units.decode_early_stop_log[0], 1'b1);
+
+    $display("commands: peak workload, FFT on pair 1 and search on pair 0");
+    u_units.search_cycles = 5000;
+    issue(32'h17);
+    #(1us);
+    check_true("three units busy together", fft_busy && correlator_search_busy && ldpc_busy);
+    spi_read_one(16'h0004, value);
+    check("STATUS busy during the peak workload", value & 32'h1, 32'h1);
+    issue(32'h03);
+    spi_read_one(16'h0004, value);
+    check("STATUS refused while busy", value & 32'h5, 32'h5);
+    wait_idle(5000);
+    check("peak FFT pair", u_units.fft_pair_log[2], 2'b10);
+    check("peak FFT with pilots", u_units.fft_log[2][2], 1'b1);
+    check("peak search pair", u_units.search_pair_log[1], 2'b01);
+    check("peak decode without early stop", u_units.decode_early_stop_log[1], 1'b0);
+    u_units.search_cycles = 1500;
+    check("FFT runs after the refused command", u_units.fft_runs, 3);
+    issue(32'h16);
+    spi_read_one(16'h0004, value);
+    check("refused cleared by the next accepted command", value & 32'h4, 32'h0);
+    wait_idle(5000);
+
+    $display("commands: configuration holds while busy");
+    spi_write_one(16'h0007, 32'h21);
+    issue(32'h02);
+    spi_write_one(16'h0007, 32'h22);
+    spi_read_one(16'h0007, value);
+    check("CHANNEL written while busy", value, 32'h21);
+    wait_idle(5000);
+
+    $display("commands: code 0 is ignored, invalid SYMBOL_CFG refuses");
+    issue(32'h00);
+    spi_read_one(16'h0004, value);
+    check("STATUS after code 0", value & 32'h5, 32'h0);
+    spi_write_one(16'h0008, {20'd0, 10'd129, 2'd0});
+    issue(32'h02);
+    spi_read_one(16'h0004, value);
+    check("refused with cp_len above N/4", value & 32'h5, 32'h4);
+    spi_write_one(16'h0008, {20'd0, 10'd128, 2'd0});
+    issue(32'h02);
+    spi_read_one(16'h0004, value);
+    check("accepted with cp_len N/4", value & 32'h5, 32'h1);
+    wait_idle(5000);
+    spi_write_one(16'h0008, {20'd0, 10'd16, 2'd3});
+    issue(32'h02);
+    spi_read_one(16'h0004, value);
+    check("refused with size 3", value & 32'h5, 32'h4);
+    spi_write_one(16'h0008, {20'd0, 10'd0, 2'd2});
+    issue(32'h02);
+    spi_read_one(16'h0004, value);
+    check("refused with cp_len 0", value & 32'h5, 32'h4);
+    spi_write_one(16'h0008, {20'd0, 10'd256, 2'd2});
+
+    $display("commands: datapath reset refuses commands and keeps the registers");
+    spi_write_one(16'h0107, 32'h1357_9BDF);
+    spi_write_one(16'h0002, 32'h2);
+    issue(32'h02);
+    spi_read_one(16'h0004, value);
+    check("refused under datapath reset", value & 32'h5, 32'h4);
+    spi_write_one(16'h0002, 32'h0);
+    issue(32'h02);
+    spi_read_one(16'h0004, value);
+    check("accepted in the first frame after datapath reset", value & 32'h5, 32'h1);
+    spi_read_one(16'h0107, value);
+    check("result table kept through datapath reset", value, 32'h1357_9BDF);
+    spi_read_one(16'h0007, value);
+    check("CHANNEL kept through datapath reset", value, 32'h21);
+
+    $display("commands: datapath reset in the middle of a decode");
+    wait_idle(5000);
+    u_units.decode_cycles = 20000;
+    issue(32'h06);
+    #(5us);
+    spi_write_one(16'h0002, 32'h2);
+    spi_read_one(16'h0004, value);
+    check("STATUS under datapath reset", value & 32'hF1, 32'h0);
+    spi_write_one(16'h0002, 32'h0);
+    u_units.decode_cycles = 900;
+    issue(32'h06);
+    wait_idle(5000);
+    check("decode after datapath reset", u_units.decode_runs, 5);
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
+  // Seek with the stand-ins
+  task automatic run_seek(input logic [7:0] channel, input int limit_cycles);
+    logic [31:0] value;
+    spi_write_one(16'h0007, channel);
+    spi_write_one(16'h0005, 32'h7);
+    issue(32'h01);
+    wait_idle(limit_cycles);
+    spi_read_one(16'h0005, value);
+    check("channel_done raised", value & 32'h1, 32'h1);
+  endtask
+
+  task automatic test_seek();
+    logic [31:0] value;
+    int fft_before;
+    int load_before;
+    spi_write_one(16'h0006, 32'h1);
+
+    $display("seek: N = 512, beacon in the second searched symbol");
+    spi_write_one(16'h0008, {20'd0, 10'd64, 2'd0});
+    u_units.beacon_at = 1;
+    run_seek(8'd7, 200000);
+    check("result word of a full seek", last_result,
+          {1'b1, 1'b1, 1'b1, parity_ok, crc_ok, offset, spectrum_mode, sideband, iterations, 8'h5A});
+    check("result address", last_result_address, 8'd7);
+    spi_read_one(16'h0107, value);
+    check("RESULT[7] over SPI", value, last_result);
+    check("FFT runs: 2 beacon, 4 SIC, 2 pilot", u_units.fft_runs, 8);
+    check("loads", u_units.load_runs, 4);
+    check("first load flags", u_units.load_log[0], 4'b1010);
+    check("second load flags", u_units.load_log[1], 4'b0000);
+    check("third load flags", u_units.load_log[2], 4'b0010);
+    check("fourth load flags", u_units.load_log[3], 4'b0100);
+    check("pilot FFT s = 5", u_units.fft_log[6], 3'b111);
+    check("pilot FFT s = 6", u_units.fft_log[7], 3'b101);
+    check("decode with early stop", u_units.decode_early_stop_log[0], 1'b1);
+    check("decisions", u_units.decide_runs, 1);
+    check("pilot RAM cleared", u_units.clear_runs, 1);
+    check_true("irq raised by channel_done", irq);
+
+    $display("seek: N = 2048, beacon in the first searched symbol");
+    spi_write_one(16'h0005, 32'h7);
+    spi_write_one(16'h0008, {20'd0, 10'd256, 2'd2});
+    u_units.search_runs = 0;
+    u_units.beacon_at = 0;
+    fft_before = u_units.fft_runs;
+    load_before = u_units.load_runs;
+    run_seek(8'd200, 200000);
+    check("result word at N = 2048", last_result,
+          {1'b1, 1'b1, 1'b1, parity_ok, crc_ok, offset, spectrum_mode, sideband, iterations, 8'h5A});
+    check("FFT runs: 1 beacon, 1 SIC, 2 pilot", u_units.fft_runs - fft_before, 4);
+    check("one load, first and last", u_units.load_log[load_before % 16], 4'b1110);
+
+    $display("seek: acquisition timeout");
+    u_units.lock_cycles = 0;
+    run_seek(8'd8, 100000);
+    check("result word of a timeout", last_result, 32'h8000_0000);
+    spi_read_one(16'h0108, value);
+    check("RESULT[8] over SPI", value, 32'h8000_0000);
+
+    $display("seek: locked, no beacon within beacon_limit = 3");
+    u_units.lock_cycles = 3000;
+    u_units.search_runs = 0;
+    u_units.beacon_at = 99;
+    spi_write_one(16'h000A, {4'd0, 4'd3, 8'd64, 16'd3072});
+    run_seek(8'd9, 200000);
+    check("result word without a beacon", last_result, 32'hC000_0000);
+    check("searches before giving up", u_units.search_runs, 3);
+
+    $display("seek: beacon_limit = 0 ends at lock");
+    spi_write_one(16'h000A, {4'd0, 4'd0, 8'd64, 16'd3072});
+    run_seek(8'd10, 200000);
+    check("result word with beacon_limit 0", last_result, 32'hC000_0000);
+    check("no search with beacon_limit 0", u_units.search_runs, 3);
+    spi_write_one(16'h000A, {4'd0, 4'd4, 8'd64, 16'd3072});
+
+    $display("seek: a SIC symbol dropped because the loader is slow");
+    spi_write_one(16'h0008, {20'd0, 10'd64, 2'd0});
+    u_units.search_runs = 0;
+    u_units.beacon_at = 0;
+    u_units.load_cycles = 20000;
+    run_seek(8'd11, 400000);
+    check("result word after a dropped symbol", last_result, {3'b111, 2'b00, offset, 19'd0});
+    check_true("symbols were dropped", u_units.symbols_dropped > 0);
+    u_units.load_cycles = 400;
+
+    $display("seek: SPI writes swept across the result write to the same table word");
+    begin
+      int lead_cycles;
+      int same_cycle = 0;
+      u_units.decode_cycles = 25000;
+      lead_cycles = 0;
+      for (int trial = 0; trial < 14; trial++) begin
+        int decode_cycle;
+        int write_cycle;
+        int pending_cycle;
+        int frame_cycle;
+        logic [31:0] words[$];
+        u_units.search_runs = 0;
+        u_units.beacon_at = 0;
+        spi_write_one(16'h0007, 32'd12);
+        issue(32'h01);
+        @(posedge clk iff ldpc_start);
+        decode_cycle = cycle;
+        repeat (u_units.decode_cycles - lead_cycles + trial - 7) @(posedge clk);
+        fork
+          begin
+            @(posedge clk iff result_write);
+            write_cycle = cycle;
+          end
+          begin
+            frame_cycle = cycle;
+            words = {32'h0BAD_F00D};
+            spi_write(16'h010C, words);
+          end
+          begin
+            @(posedge clk iff (u_regs.access_pending && u_regs.access_result));
+            pending_cycle = cycle;
+          end
+        join
+        wait_idle(100000);
+        spi_read_one(16'h010C, value);
+        if (trial == 0) begin
+          lead_cycles = (pending_cycle - frame_cycle) - (write_cycle - decode_cycle - u_units.decode_cycles);
+        end
+        if (pending_cycle == write_cycle) begin
+          same_cycle++;
+        end
+        $display("seek: trial %0d, SPI write reached the table %0d cycles after the result write", trial, pending_cycle - write_cycle);
+        check($sformatf("table word after trial %0d", trial), value, (pending_cycle >= write_cycle) ? 32'h0BAD_F00D : last_result);
+      end
+      check_true("an SPI write met the result write in the same cycle", same_cycle > 0);
+      u_units.decode_cycles = 900;
+    end
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
+  // Memory BIST
+  task automatic test_bist();
+    logic [31:0] value;
+    logic [31:0] words[$];
+    $display("bist: start over SPI with every unit idle");
+    spi_write_one(16'h0006, 32'h4);
+    spi_write_one(16'h0105, 32'hFFFF_FFFF);
+    issue(32'h100);
+    spi_read_one(16'h0019, value);
+    check("BIST_STATUS running", value & 32'hF, 32'h8);
+    spi_read_one(16'h0105, value);
+    check("table read while BIST runs", value, 32'h0);
+    spi_write_one(16'h0106, 32'h1234_5678);
+    issue(32'h02);
+    spi_read_one(16'h0004, value);
+    check("command refused while BIST runs", value & 32'hD, 32'hC);
+    wait (!mbist_running);
+    #(1us);
+    spi_read_one(16'h0019, value);
+    check("BIST_STATUS done, the stubbed memories fail, the result table passes", value, {15'd0, 9'h0FF, 4'd0, 4'b0011});
+    spi_read(16'h0100, 256, words);
+    value = 32'd0;
+    foreach (words[index]) begin
+      value = value | words[index];
+    end
+    check("result table zero after BIST", value, 32'h0);
+    spi_read_one(16'h0005, value);
+    check("bist_done interrupt", value & 32'h4, 32'h4);
+    check_true("irq raised by bist_done", irq);
+    spi_write_one(16'h0005, 32'h4);
+
+    $display("bist: start refused while a command runs");
+    u_units.decode_cycles = 20000;
+    issue(32'h06);
+    issue(32'h100);
+    spi_read_one(16'h0019, value);
+    check("BIST_STATUS refused", value & 32'hF, 32'h7);
+    spi_read_one(16'h0004, value);
+    check("STATUS refused", value & 32'h5, 32'h5);
+    wait_idle(50000);
+    u_units.decode_cycles = 900;
+
+    $display("bist: start by a rising edge of test_mode");
+    spi_write_one(16'h0107, 32'h5555_AAAA);
+    test_mode = 1'b1;
+    #(200ns);
+    check_true("BIST running after test_mode rose", mbist_running);
+    spi_read_one(16'h0019, value);
+    check("BIST_STATUS refused cleared by the accepted start", value & 32'hC, 32'h8);
+    wait (!mbist_running);
+    test_mode = 1'b0;
+    #(1us);
+    spi_read_one(16'h0107, value);
+    check("RESULT[7] zero after BIST", value, 32'h0);
+    spi_write_one(16'h0107, 32'h600D);
+    spi_read_one(16'h0107, value);
+    check("table usable in the first frame after BIST", value, 32'h600D);
+
+    $display("bist: start over SPI while datapath reset is held");
+    spi_write_one(16'h0002, 32'h2);
+    issue(32'h100);
+    #(200ns);
+    check_true("BIST running under datapath reset", mbist_running);
+    wait (!mbist_running);
+    spi_write_one(16'h0002, 32'h0);
+
+    $display("bist: test_mode high through a chip reset starts one self-test");
+    test_mode = 1'b1;
+    chip_reset();
+    check_true("BIST running after reset with test_mode high", mbist_running);
+    wait (!mbist_running);
+    #(1us);
+    check_true("no second self-test while test_mode stays high", !mbist_running);
+    test_mode = 1'b0;
+    spi_read_one(16'h0019, value);
+    check("BIST_STATUS after the reset start", value & 32'hF, 32'h3);
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
+  // Run the selected test
+  string test_name;
+  int watchdog_us = 20000;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "registers";
+    end
+    $display("host bench: test %s", test_name);
+    chip_reset();
+    case (test_name)
+      "registers": test_registers();
+      "table": test_table();
+      "reset_frame": test_reset_frame();
+      "select_reset": test_select_reset();
+      "commands": test_commands();
+      "seek": test_seek();
+      "bist": test_bist();
+      default: begin
+        failures++;
+        $display("BENCH FAIL unknown test %s", test_name);
+      end
+    endcase
+    failures += u_units.errors;
+    $display("host bench: %0d checks, %0d failures", checks, failures);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(watchdog_us * 1us);
+    $display("BENCH FAIL watchdog after %0d us", watchdog_us);
+    $finish;
+  end
+
+endmodule
