@@ -1,0 +1,220 @@
+// Runs of the bench
+
+// peak workload: FFT with pilots on pair 0, search on pair 1, decode at max_iter without early stop
+task automatic run_workload();
+  real fft_ns;
+  real decode_ns;
+  real unused_ns;
+  real start_edge_ns;
+  real done_ns;
+  real peak_start_ns;
+  real peak_end_ns;
+  real search_ns;
+  logic [31:0] data;
+  logic [31:0] cycles;
+  watchdog_ns = 1.4e7;
+  load_vectors("workload");
+  startup();
+  spi_write(REG_IRQ_ENABLE, 32'h7);
+  configure_case(0);
+
+  // load a noisy SIC symbol, then put the beacon symbol into pair 1
+  raw_capture(0, 0);
+  fft_step(0, 1'b0, unused_ns);
+  load_step(0, 1'b1, 1'b1);
+  raw_capture(1, 1);
+  fft_step(1, 1'b0, fft_ns);
+
+  // start the three units together
+  note("peak workload: FFT with pilots on pair 0, beacon search on pair 1, decode without early stop");
+  spi_write(REG_COMMAND, command_word(CMD_WORKLOAD, 0, 1'b0, 1'b0, 1'b0));
+  start_edge_ns = last_frame_edge_ns();
+
+  // a BIST start in the middle of it must be refused
+  spi_write(REG_COMMAND, BIST_START);
+  spi_read(REG_BIST_STATUS, data);
+  expect_equal("BIST_STATUS refused and running during the workload", data & 32'hC, 32'h4);
+  spi_read(REG_STATUS, data);
+  expect_equal("STATUS busy, refused and bist_running during the workload", data & 32'hD, 32'h5);
+  wait_irq(IRQ_COMMAND, 1.0e7, "peak workload", done_ns);
+  expect_register("STATUS busy after the workload", REG_STATUS, 32'h1, 32'h0);
+
+  // beacon and decode against the model
+  check_beacon(1, "workload search");
+  spi_read(REG_SEARCH_CYCLES, cycles);
+  $display("FIGURE beacon_search_cycles %0d", cycles[17:0]);
+  $display("FIGURE correlator_lanes %0d", lanes);
+  expect_true($sformatf("search cycles x lanes = %0d within 280000", int'(cycles[17:0]) * lanes),
+              int'(cycles[17:0]) * lanes <= 280000);
+  check_ldpc(0, F_LDPC_RESULT, F_SIC_WORD, "workload decode");
+
+  // time a decode alone at max_iter without early stop; its length does not depend on the LLRs
+  spi_write(REG_LDPC_CFG, case_field(0, F_LDPC_CFG) & 32'h3F);
+  decode_step(decode_ns);
+  expect_register("decode alone ran max_iter iterations", REG_LDPC_RESULT, 32'h3F, case_field(0, F_LDPC_CFG) & 32'h3F);
+
+  // The window is where all three units are surely busy: after the command can have started them and
+  // before the first of them can have ended, from the durations measured above less the latencies.
+  search_ns = real'(cycles[17:0]) * period_ns;
+  peak_start_ns = start_edge_ns + 40.0 * period_ns;
+  peak_end_ns = fft_ns;
+  if (decode_ns < peak_end_ns)
+    peak_end_ns = decode_ns;
+  peak_end_ns = start_edge_ns + peak_end_ns - 60.0 * period_ns;
+  if (start_edge_ns + search_ns < peak_end_ns)
+    peak_end_ns = start_edge_ns + search_ns;
+  note($sformatf("peak window from FFT %0.1f us, decode %0.1f us, search %0.1f us", fft_ns / 1000.0,
+                 decode_ns / 1000.0, search_ns / 1000.0));
+  expect_true("peak window is not empty", peak_end_ns > peak_start_ns);
+  $display("FIGURE peak_start_ns %0d", longint'(peak_start_ns));
+  $display("FIGURE peak_end_ns %0d", longint'(peak_end_ns));
+endtask
+
+task automatic check_ldpc(input int index, input int result_field, input int word_field, input string label);
+  logic [31:0] result;
+  logic [31:0] word;
+  spi_read_frame(REG_LDPC_RESULT, 2);
+  result = spi_words[0];
+  word = spi_words[1];
+  note($sformatf("%s: LDPC_RESULT iterations %0d parity_ok %0d crc_ok %0d, SIC_WORD 0x%08h", label, result[5:0],
+                 result[8], result[9], word));
+  if (case_valid(index, result_field == F_LDPC_RESULT ? V_LDPC : V_SECOND_LDPC)) begin
+    expect_equal({label, " LDPC_RESULT against the model"}, result & 32'h33F, case_field(index, result_field));
+    expect_equal({label, " SIC_WORD against the model"}, word, case_field(index, word_field));
+  end
+  else
+    fail({label, ": the vector file has no model result"});
+endtask
+
+// beacon search at offsets -64, 0 and +64 with window errors, and on noise
+task automatic run_beacon();
+  real unused_ns;
+  watchdog_ns = 6.0e6;
+  load_vectors("beacon");
+  startup();
+  spi_write(REG_IRQ_ENABLE, 32'h7);
+  configure_case(0);
+  for (int index = 0; index < case_count; index++) begin
+    logic [31:0] offset;
+    offset = case_field(index, F_OFFSET);
+    if (offset[31:16] != 16'h0000)
+      note($sformatf("beacon case %0d: noise only", index));
+    else
+      note($sformatf("beacon case %0d: offset %0d, window error %0d samples", index, $signed(offset[7:0]),
+                     case_field(index, F_WINDOW)));
+    raw_capture(index, index % 2);
+    fft_step(index % 2, 1'b0, unused_ns);
+    search_step(index % 2);
+    check_beacon(index, $sformatf("beacon case %0d", index));
+  end
+endtask
+
+// seek on a noise-only channel, a full seek, and a seek that reaches beacon_limit
+task automatic run_seek();
+  longint first_pair;
+  real done_ns;
+  logic [31:0] data;
+  logic [31:0] want;
+  logic [31:0] offset;
+  int channel;
+  watchdog_ns = 2.4e7;
+  load_vectors("seek");
+  startup();
+  spi_write(REG_IRQ_ENABLE, 32'h1);
+  for (int index = 0; index < case_count; index++) begin
+    channel = 3 + 70 * index;
+    configure_case(index);
+    spi_write(REG_CHANNEL, channel);
+    spi_write(REG_RESULT + 16'(channel), 32'h5A5A_5A5A);
+    spi_words[0] = command_word(CMD_SEEK, 0, 1'b0, 1'b0, 1'b0);
+    start_capture(REG_COMMAND, 1, int'(case_field(index, F_BASE)), int'(case_field(index, F_LENGTH)), first_pair);
+    note($sformatf("seek %0d on channel %0d: %0d samples from ADC pair %0d", index, channel,
+                   case_field(index, F_LENGTH), first_pair));
+    wait_irq(IRQ_CHANNEL, real'(case_field(index, F_LENGTH) + 4096) * 2.0 * adc_period_ns, "seek", done_ns);
+    expect_accepted("seek");
+    spi_read(REG_RESULT + 16'(channel), data);
+    note($sformatf("RESULT[%0d] = 0x%08h: locked %0d found %0d parity %0d crc %0d offset %0d mode %0d sideband %0d iterations %0d MER %0d",
+                   channel, data, data[30], data[29], data[28], data[27], $signed(data[26:19]), data[18:16],
+                   data[15:14], data[13:8], data[7:0]));
+    offset = case_field(index, F_OFFSET);
+    if (offset[31:16] != 16'h0000 && offset[0])
+      expect_equal("seek without a beacon in beacon_limit symbols writes the written and locked bits", data,
+                   32'hC000_0000);
+    else if (offset[31:16] != 16'h0000)
+      expect_equal("noise-only seek writes only the written bit", data, 32'h8000_0000);
+    else begin
+      want = case_field(index, F_MODE);
+      expect_equal("seek locked, found the beacon, parity and CRC good", data & 32'h7800_0000, 32'h7800_0000);
+      expect_equal("seek offset equals the transmitted offset", (data >> 19) & 32'hFF, offset & 32'hFF);
+      expect_equal("seek spectrum mode and sideband equal the transmitted ones", (data >> 14) & 32'h1F,
+                   {27'd0, want[2:0], want[5:4]});
+      spi_read(REG_SIC_WORD, data);
+      expect_equal("SIC_WORD equals the first 32 information bits sent", data, case_field(index, F_INFO_WORD));
+      check_seek_registers(index);
+    end
+    if (case_valid(index, V_RESULT)) begin
+      spi_read(REG_RESULT + 16'(channel), data);
+      expect_equal("result word against the model", data, case_field(index, F_RESULT_WORD));
+    end
+  end
+endtask
+
+task automatic check_seek_registers(input int index);
+  logic [31:0] value;
+  int delay;
+  spi_read_frame(REG_CAPTURE_RESULT, 9);
+  note($sformatf("CAPTURE_RESULT 0x%08h CFO 0x%04h BEACON 0x%03h METRIC %0d SPECTRUM 0x%02h LDPC 0x%03h SIC 0x%08h MER 0x%03h",
+                 spi_words[0], spi_words[1], spi_words[2], spi_words[3], spi_words[5], spi_words[6], spi_words[7],
+                 spi_words[8]));
+  // A seek clears the pilot RAM before acquisition starts, so its first sample comes a few pairs after
+  // the planned one. The stream starts with noise, and only the peak's ring index moves with that delay.
+  if (case_valid(index, V_CAPTURE)) begin
+    value = case_field(index, F_CAPTURE_RESULT);
+    delay = (int'(value[11:0]) - int'(spi_words[0][11:0]) + 4096) % 4096;
+    note($sformatf("acquisition started %0d samples after the planned pair", delay));
+    expect_true($sformatf("peak index %0d is the model's %0d less a start delay of 0 to 16 samples",
+                          spi_words[0][11:0], value[11:0]), delay <= 16);
+    expect_equal("CAPTURE_RESULT cp metric against the model", spi_words[0] & 32'hFFFF_0000, value & 32'hFFFF_0000);
+    expect_equal("CFO against the model", spi_words[1] & 32'hFFFF, case_field(index, F_CFO));
+  end
+  if (case_valid(index, V_BEACON)) begin
+    expect_equal("BEACON_RESULT against the model", spi_words[2] & 32'h1FF, case_field(index, F_BEACON_RESULT));
+    expect_equal("BEACON_METRIC against the model", spi_words[3] & 32'hFF_FFFF, case_field(index, F_BEACON_METRIC));
+  end
+  if (case_valid(index, V_SPECTRUM))
+    expect_equal("SPECTRUM against the model", spi_words[5] & 32'h37, case_field(index, F_SPECTRUM));
+  if (case_valid(index, V_LDPC)) begin
+    expect_equal("LDPC_RESULT against the model", spi_words[6] & 32'h33F, case_field(index, F_LDPC_RESULT));
+    expect_equal("SIC_WORD against the model", spi_words[7], case_field(index, F_SIC_WORD));
+  end
+  if (case_valid(index, V_MER)) begin
+    value = spi_words[8];
+    expect_equal("MER against the model", value & 32'h1FF, case_field(index, F_MER));
+  end
+endtask
+
+// decode of a loaded SIC symbol, with and without early stop
+task automatic run_ldpc();
+  real unused_ns;
+  logic [31:0] data;
+  watchdog_ns = 6.0e6;
+  load_vectors("ldpc");
+  startup();
+  spi_write(REG_IRQ_ENABLE, 32'h7);
+  configure_case(0);
+  raw_capture(0, 0);
+  fft_step(0, 1'b0, unused_ns);
+  load_step(0, 1'b1, 1'b1);
+  decode_step(unused_ns);
+  check_ldpc(0, F_LDPC_RESULT, F_SIC_WORD, "decode with early stop");
+  spi_read(REG_LDPC_RESULT, data);
+  expect_equal("decode converged with parity and CRC good", data & 32'h300, 32'h300);
+  spi_read(REG_SIC_WORD, data);
+  expect_equal("SIC_WORD equals the first 32 information bits sent", data, case_field(0, F_INFO_WORD));
+
+  // reload the same bins and decode a fixed count of iterations
+  spi_write(REG_LDPC_CFG, case_field(0, F_SECOND_LDPC_CFG));
+  load_step(0, 1'b1, 1'b1);
+  decode_step(unused_ns);
+  check_ldpc(0, F_SECOND_LDPC_RESULT, F_SECOND_SIC_WORD, "decode without early stop");
+endtask
