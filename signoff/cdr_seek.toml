@@ -1,0 +1,61 @@
+include = "signoff/cdr_seek.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/netlist.v"
+def = "build/flow/final/final.def"
+gds = "build/flow/final/final.gds"
+
+# pad Liberty for each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# the kit's SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# modes of the specification
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# output pads at the board load
+[[timing.macro_pin]]
+name = ["u_pad_n_spi_miso/pad", "u_pad_n_irq/pad", "u_pad_e_scan_out*/pad", "u_pad_e_bist_done/pad", "u_pad_e_bist_fail/pad"]
+reason = "the board load of 10 pF lies above the pad's Liberty limit of 2.1 pF but within its tables, which reach 15 pF"
+
+# scan added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the six chains are stitched by placement"
+
+# activity of the peak workload
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
