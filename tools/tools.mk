@@ -1,0 +1,94 @@
+# Team tool commands
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr -no_init -no_splash -threads $(THREADS) -exit
+EQUIVALENCE := eqcheck
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/netlist.v
+SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_dlygate* sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_dl* sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2
+STAGE_INPUTS_synth := $(RTL_FILES) tools/synth.tcl constraints/flow.sdc constraints/functional.sdc
+STAGE_SETTINGS_synth := $(SLOW_LIBS) $(CELL_LEFS) $(SYNTH_DONT_USE) $(THREADS) $(DESIGN_TOP)
+
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth.sum
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/flow.sdc SDC_READ_DIR=constraints \
+		SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/log.txt 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/log.txt; exit 1; }
+	grep -E "FLOW-040|^cells|^registers|^area|slack" $(SYNTH_DIR)/log.txt
+	python3 tools/cell_count.py $(SYNTH_DIR)/cells.txt | tee $(SYNTH_DIR)/count.txt
+
+# Layout stages
+LAYOUT_COMMON := flow/load.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(RC_SCRIPT)
+STAGE_INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl constraints/flow.sdc constraints/functional.sdc $(LAYOUT_COMMON)
+STAGE_INPUTS_scan := $(BUILD)/floorplan/floorplan.odb flow/scan_insert.tcl $(LAYOUT_COMMON)
+STAGE_INPUTS_pdn := $(BUILD)/scan/scan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+STAGE_INPUTS_place := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/flow.sdc constraints/functional.sdc $(LAYOUT_COMMON)
+STAGE_INPUTS_repair := $(BUILD)/place/place.odb flow/repair.tcl constraints/flow.sdc constraints/functional.sdc $(LAYOUT_COMMON)
+
+$(BUILD)/stamps/floorplan.sum: $(SYNTH_NETLIST)
+$(BUILD)/stamps/scan.sum: $(BUILD)/floorplan/floorplan.odb
+$(BUILD)/stamps/pdn.sum: $(BUILD)/scan/scan.odb
+$(BUILD)/stamps/place.sum: $(BUILD)/pdn/pdn.odb
+$(BUILD)/stamps/repair.sum: $(BUILD)/place/place.odb
+
+# Run one layout stage from the database of the one before
+# $(1) stage, $(2) database read, $(3) script
+define layout_stage
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/stamps/$(1).sum
+	mkdir -p $(BUILD)/$(1)
+	STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1)/$(1) STAGE_DIR=$(BUILD)/$(1) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=constraints/flow.sdc \
+		$(LAYOUT) -log $(BUILD)/$(1)/log.txt $(3) > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
+	grep -E "^($(1)|scan|floorplan|place|repair|pdn):" $(BUILD)/$(1)/log.txt || true
+$(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/$(1).odb
+endef
+$(eval $(call layout_stage,floorplan,,flow/floorplan.tcl))
+$(eval $(call layout_stage,scan,$(BUILD)/floorplan/floorplan.odb,flow/scan_insert.tcl))
+$(eval $(call layout_stage,pdn,$(BUILD)/scan/scan.odb,flow/pdn.tcl))
+$(eval $(call layout_stage,place,$(BUILD)/pdn/pdn.odb,flow/place.tcl))
+$(eval $(call layout_stage,repair,$(BUILD)/place/place.odb,flow/repair.tcl))
+
+# Equivalence of the last layout netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs one level down.
+# Scan outputs are taken off both designs, their pads are tied low in the netlist as in the RTL, and scan_en is held low,
+# because the stitched chains exist only in the netlist. Pads are read from small models in place of their Liberty,
+# which the checker takes as boxes, so that the held scan_en reaches the scan flip-flops.
+EQ_DIR := $(BUILD)/equivalence
+EQ_PASSED := $(EQ_DIR)/passed
+EQ_NETLIST := $(BUILD)/repair/repair.v
+EQ_CLOCKS := clk adc_clk spi_sck scan_clk
+EQ_LIBS := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
+STAGE_INPUTS_equivalence := $(RTL_FILES) $(EQ_NETLIST) tools/drop_ports.py tools/eqcheck_pads.v
+STAGE_SETTINGS_equivalence := $(SLOW_LIBS) $(EQ_CLOCKS) $(DESIGN_TOP)
+$(BUILD)/stamps/equivalence.sum: $(EQ_NETLIST)
+$(EQ_NETLIST): $(BUILD)/repair/repair.odb
+
+$(EQ_PASSED): $(BUILD)/stamps/equivalence.sum
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out --all-boxes \
+		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref_log.txt 2>&1
+	python3 tools/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp tools/eqcheck_pads.v $(EQ_DIR)/in/pads.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes', 'in/pads.v']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes', 'in/pads.v']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(EQ_CLOCKS),'$(clock)'))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; } > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml > log.txt 2>&1 || { tail -20 log.txt; exit 1; }
+	grep -i "verdict" $(EQ_DIR)/log.txt
+	touch $@
