@@ -1,0 +1,15 @@
+# Memory BIST mode
+
+# Select the functional clocks
+# scan_mode is held low while BIST runs at speed on clk_core.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Hold memory BIST on
+# test_mode is held high for the whole BIST run, so its synchronizer and the test decode are static here.
+set_case_analysis 1 [get_ports test_mode]
+
+# Hold scan shift off
+# scan_en is held low while BIST runs.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/functional.sdc

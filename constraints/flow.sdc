@@ -1,0 +1,39 @@
+# Layout flow constraints
+
+# Select the functional clocks
+# The flow times the functional clocks. Shift paths are timed on them too, because scan_en stays free below.
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/functional.sdc
+
+# Scan enable
+# 16 ns of the 40 ns shift period, scaled to the core clock, so that the scan_en tree is built for speed and shift paths get hold repair.
+set_input_delay -clock clk_core -max 3.83 [get_ports scan_en]
+set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
+
+# Scan inputs
+# Stitched chains start at scan_in, timed here like scan_en.
+set_input_delay -clock clk_core -max 3.83 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {scan_in[*]}]
+
+# Shift paths between the ADC and SPI domains
+# Chains are stitched by location, so shift paths run between all three functional domains while scan_en is free.
+# No functional logic joins the ADC and SPI domains, so these two bounds cover shift paths only.
+set_max_delay 9.574 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_spi]
+# Shift paths are timed for hold on clk_scan in the scan_shift mode.
+set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_spi]
+# Shift paths from the SPI domain into the ADC domain, bounded as above.
+set_max_delay 9.574 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_adc]
+# Shift paths are timed for hold on clk_scan in the scan_shift mode.
+set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_adc]
+
+# SPI select into the core
+# The 40 ns budget of spi_cs_n counts from SCK, which stops while spi_cs_n is high, so the core synchronizer
+# sees spi_cs_n with no relation to SCK. The flow leaves that one path to the sign-off bound.
+set_false_path -setup -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+
+# Test mode input
+# test_mode is synchronized before use, so it is bounded like a crossing in the flow.
+set_max_delay 9.574 -ignore_clock_latency -from [get_ports test_mode]
+# Its synchronizer decides the capture cycle, so no hold relation exists.
+set_false_path -hold -from [get_ports test_mode]
