@@ -1,0 +1,226 @@
+Floorplan
+=========
+
+The chip is a square die with a flat core inside a ring of 55 pads. The nine SRAMs stand at the
+core's edges, each facing its pins to the logic that uses it, and the standard cells fill the rest.
+The flow builds the floorplan from ``flow/settings.tcl`` and the scripts in ``flow/``, which find
+pads, macros and flip-flops by query, so they run unchanged on every netlist of the design.
+
+Die and core
+------------
+
+Each side of the die adds the same depth to the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer of the ring
+     - Depth (um)
+   * - seal ring offset
+     - 70
+   * - bond pad
+     - 70
+   * - pad cell
+     - 180
+   * - channel for the core supply rings
+     - 45
+   * - total per side
+     - 365
+
+The die side is therefore the core side plus 730 um. Until RTL freeze the core is a provisional
+2,000 um square (die 2,730 um), which rows and sites snap to 1,999.68 x 1,995.84 um. At freeze you
+set ``core_side`` from the measured cell area after the clock tree and repair, so that cells and
+macros fill 56% of the core. The macros cover 1,200,709 um2. The east edge needs 21 pads of 80 um
+(1,680 um) of the 2,090 um between its corner cells at the provisional size, so the die is
+core-limited.
+
+Pad ring
+--------
+
+Pads are instantiated in ``cdr_seek_chip`` and placed by ``flow/floorplan.tcl`` in the order of
+``pad_order`` in the settings. Signal pads are found through the port on their ``pad`` pin, supply
+pads by their cell and the side letter in their name. Pads on a side are spread evenly, so on the
+north edge the four core supply pads fall on the centres of the edge's quarters. The south edge
+carries supplies only, at the quarter centres with IOVSS at mid-edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Order
+   * - west, south to north
+     - ``adc_data[0..6]``, VDD, VSS, ``adc_data[7..11]``, ``adc_iq``, ``adc_clk``, IOVSS
+   * - north, west to east
+     - ``clk``, VDD, ``rst_n``, ``spi_sck``, VSS, ``spi_cs_n``, ``spi_mosi``, VDD, ``spi_miso``,
+       ``irq``, VSS, IOVDD
+   * - east, south to north
+     - IOVDD, ``bist_fail``, ``bist_done``, ``test_mode``, ``scan_out[5..0]``, VSS, VDD,
+       ``scan_in[5..0]``, ``scan_en``, ``scan_mode``, ``scan_clk``
+   * - south, west to east
+     - VSS, VDD, IOVSS, VSS, VDD
+
+Corner cells, I/O fillers between all pads, and 70 um bond pads outside each pad complete the
+ring. The ports are placed on the bond pads.
+
+Macro placement
+---------------
+
+All macros keep orientation R0 or MX. Their pins lie on one long edge, which faces south in R0 and
+north in MX.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+     - Pins face
+   * - ``u_cap_bank0`` to ``u_cap_bank3``
+     - a row flush with the south edge, centred, bank 0 to the west, 40 um channels
+     - MX
+     - north, to the FFT and the correlator lanes between the pairs
+   * - ``u_msg_ram0``
+     - north-east corner
+     - R0
+     - south
+   * - ``u_msg_ram1``
+     - north edge, 40 um west of ``u_msg_ram0``
+     - R0
+     - south
+   * - ``u_llr_ram``
+     - east edge, 160 um below the message RAMs
+     - MX
+     - north, so the row processors and the shifter sit in the band between the three
+   * - ``u_pilot_ram``
+     - west edge, centred in height
+     - R0
+     - south, to the pilot accumulator
+   * - ``u_result_ram``
+     - west edge, its top 80 um below the pin edge of ``u_msg_ram1``
+     - R0
+     - south, to the SPI and sequencer logic
+
+``u_msg_ram1`` overhangs the column of the west macros, so the result RAM stays 80 um below its pin
+edge to leave that edge free. The script stops if the result RAM then no longer fits above the
+pilot RAM with a 40 um channel.
+
+Keep-outs
+---------
+
+Every macro has a hard placement halo of 10 um on its three edges without pins. Along its pin edge a
+soft blockage of 15.12 um (four rows) keeps the rows free during global placement, so that the hold
+buffers of the roughly 1,000 macro inputs can be placed next to the pins later. The 40 um channels
+between macros are soft blockages as well, because logic placed there crowds the routes into the
+pin edges. Rows under the macros and their halos are cut.
+
+Power grid
+----------
+
+Core power enters through six VDD and six VSS pads into the pad ring's own core rails, which every
+pad carries by abutment. Two rings sit in the 45 um channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring or mesh
+     - Layers
+     - Width, spacing, place (um)
+   * - main ring
+     - TopMetal1 (vertical sides), TopMetal2 (horizontal sides)
+     - 9 wide, 3 apart, 2 from the core
+   * - pad ring joint
+     - Metal5 (horizontal), TopMetal1 (vertical)
+     - 7 wide, 3 apart, 26 from the core, strapped to the pad rails
+   * - mesh
+     - TopMetal1 vertical, TopMetal2 horizontal
+     - 8 wide at a 120 um pitch, 30 um offset
+   * - cell rails
+     - Metal1
+     - 0.44 wide on every row
+   * - SRAM straps
+     - Metal5 horizontal over each macro
+     - 4 wide at a 24 um pitch, crossing VDD!, VDDARRAY! and VSS! on Metal4
+
+The pads bring their core rails out on Metal5 and TopMetal1 only. A TopMetal2 ring side can join the
+east and west pads by vias, but on the north and south edges the strap would be TopMetal1 on a
+TopMetal1 rail, so the outer Metal5 and TopMetal1 ring makes the pad joints on every side. The mesh
+crosses both rings and ties them together. Metal1 rails join the TopMetal1 mesh by via stacks, and
+the SRAM straps join it through TopVia1. TopMetal2 carries supplies only.
+
+The power grid stage checks that every shape of VDD and VSS is connected, that each core supply pad
+sits on its net, and that the rings reach the pad rails on all four sides. The IR drop and current
+density targets are not yet checked against these sizes.
+
+Scan chains
+-----------
+
+After the floorplan, every flip-flop is replaced by the scan flip-flop of the same function and
+drive (sg13g2_dfrbpq_1 by sg13g2_sdfrbpq_1, and so on). A replaced cell keeps its name and its
+connections, and its scan enable joins ``scan_en`` behind its pad. After global placement the
+flip-flops are ordered along horizontal stripes of 50 um, in alternating direction, and the order is
+cut into six chains whose lengths differ by one at most. In each chain, falling-edge flip-flops are
+moved to the head, and a flip-flop whose output feeds only the data pin of one other flip-flop (a
+synchronizer stage) is moved away from the tail. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``, and the tie cell that held ``scan_out[i]`` low in the RTL is removed. Placement
+repair then builds the buffer tree of ``scan_en``.
+
+Because the chains follow location, they cross between the core, ADC and SPI domains. The three
+test clock muxes put every flip-flop on ``scan_clk`` during shift, but the branches of the three
+trees differ, so shift hold between domains must be repaired after the clock tree, against the
+``scan_shift`` constraints.
+
+Routing layers
+--------------
+
+Signals and clocks route on Metal2 to TopMetal1 (Metal1 serves pin access), and TopMetal2 carries
+supplies only.
+
+Flow stages
+-----------
+
+``make flow`` runs the stages below, each from the database of the one before. A stage reruns only
+when the content of one of its inputs changes: each stage keeps a hash of its scripts, settings,
+views and the previous stage's result in ``build/flow/stamps``, and rewrites it only on a change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Result in ``build/flow/``
+   * - ``synth``
+     - synthesis script in ``tools/``
+     - ``synth/netlist.v``, cell counts in ``synth/count.txt``
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``floorplan/floorplan.odb`` and ``.def``
+   * - ``scan``
+     - ``flow/scan_insert.tcl``
+     - ``scan/scan.odb`` and ``.def``
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``pdn/pdn.odb`` and ``.def``
+   * - ``place``
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
+     - ``place/place.odb`` and ``.def``, chain list in ``place/chains.txt``
+   * - ``repair``
+     - ``flow/repair.tcl``
+     - ``repair/repair.odb``, ``.def`` and ``.v``, timing reports
+   * - ``picture``
+     - ``flow/picture.tcl``
+     - ``repair/placed.png``
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.py``
+     - printed verdict
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed DEF, the LEF views and ``flow/settings.tcl``, and
+holds the layout to the targets above: a square die and the planned core, every cell placed,
+utilization at most 56%, macro orientation, edges, order, channels and pin directions, the result
+RAM clearance, the halos and pin-edge bands, no cell inside a hard halo, open channels, pad sides,
+order and supply positions, signal nets off TopMetal2, six balanced chains traced net by net from
+``scan_in`` to ``scan_out`` that hold every scan flip-flop, falling-edge flip-flops at the head of
+their chain, no chain ending on a synchronizer stage, and a buffered ``scan_en`` that reaches every
+scan enable pin. It prints one line for each item and exits with 1 if any item fails.

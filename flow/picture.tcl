@@ -1,0 +1,9 @@
+# Layout picture
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -resolution 2.5 $::env(IMAGE)

@@ -1,0 +1,74 @@
+# Layout flow settings
+
+# Design
+set design_top cdr_seek_chip
+
+# Die and pad ring
+# The core side is provisional until RTL freeze, when it is set from the measured cell area at the utilization target.
+set core_side 2000.0
+set utilization_target 56.0
+set seal_ring_offset 70.0
+set bond_pad_size 70.0
+set pad_length 180.0
+set ring_channel 45.0
+set bond_pad_master bondpad_70x70
+set corner_master sg13g2_Corner
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Pad order
+# West and east run from south to north, north and south from west to east. A supply entry takes the next pad of that kind on the side.
+set pad_order(west) {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] VDD VSS adc_data[7] adc_data[8] adc_data[9] adc_data[10] adc_data[11] adc_iq adc_clk IOVSS}
+set pad_order(north) {clk VDD rst_n spi_sck VSS spi_cs_n spi_mosi VDD spi_miso irq VSS IOVDD}
+set pad_order(east) {IOVDD bist_fail bist_done test_mode scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0] VSS VDD scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0] scan_en scan_mode scan_clk}
+set pad_order(south) {VSS VDD IOVSS VSS VDD}
+
+# South pad positions
+# The south edge has supplies only: core pads at the centres of the edge's quarters and IOVSS at mid-edge.
+set pad_fractions(south) {0.125 0.375 0.5 0.625 0.875}
+
+# Supply pad masters
+set supply_master(VDD) sg13g2_IOPadVdd
+set supply_master(VSS) sg13g2_IOPadVss
+set supply_master(IOVDD) sg13g2_IOPadIOVdd
+set supply_master(IOVSS) sg13g2_IOPadIOVss
+
+# Macro placement
+set macro_channel 40.0
+set macro_halo 10.0
+set pin_edge_band 15.12
+set llr_band 160.0
+set result_ram_gap 80.0
+set macro_orientations {R0 MX}
+set capture_banks {u_cap_bank0 u_cap_bank1 u_cap_bank2 u_cap_bank3}
+
+# Power grid
+set ring_width 9.0
+set ring_spacing 3.0
+set ring_core_offset 2.0
+set pad_ring_width 7.0
+set pad_ring_core_offset 26.0
+set rail_width 0.44
+set mesh_width 8.0
+set mesh_pitch 120.0
+set mesh_offset 30.0
+set sram_strap_width 4.0
+set sram_strap_pitch 24.0
+set sram_strap_offset 6.0
+
+# Routing layers
+set signal_layer_min Metal2
+set signal_layer_max TopMetal1
+set power_only_layer TopMetal2
+
+# Scan
+set scan_chains 6
+set scan_stripe_height 50.0
+set scan_swap(sg13g2_dfrbp_1) sg13g2_sdfrbp_1
+set scan_swap(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
+set scan_swap(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
+set scan_swap(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# Placement
+set place_density 0.62
+set setup_target -0.48
