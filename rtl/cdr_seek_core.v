@@ -1,7 +1,7 @@
 // CDR seek chip core
 
 module cdr_seek_core #(
-  parameter LANES = 4
+  parameter LANES = 2
 ) (
   input         clk,
   input         rst_n,
