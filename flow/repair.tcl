@@ -21,6 +21,30 @@ improve_placement
 check_placement -verbose
 puts "repair: cells legal"
 
+# Check supplies of every placed cell
+# check_power_grid follows shapes only, so each cell's supply pins are also checked for a net.
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL"} {
+            puts "repair: [$inst getName] pin [[$iterm getMTerm] getName] has no supply net"
+            incr unconnected
+        }
+    }
+}
+if {$unconnected > 0} {
+    error "repair: $unconnected supply pins unconnected"
+}
+puts "repair: supplies connected"
+
 # Report placed timing at the slow corner
 estimate_parasitics -placement
 set report_dir $::env(STAGE_DIR)

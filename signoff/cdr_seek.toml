@@ -59,3 +59,31 @@ reason = "scan flip-flops are swapped in after the floorplan and the six chains 
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# scan pins outside scan shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.0]
+
+# status outputs read as levels by the host
+[[timing.port]]
+name = ["irq", "bist_done", "bist_fail", "scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+# functional pins during scan shift
+[[timing.port]]
+name = ["adc_data*", "adc_iq", "spi_mosi", "spi_cs_n"]
+modes = ["scan_shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["spi_miso", "irq", "bist_done", "bist_fail"]
+modes = ["scan_shift"]
+output_ns = [0.0, 20.0]
+
+# board drivers
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
