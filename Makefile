@@ -25,7 +25,7 @@ export DESIGN_TOP
 
 comma := ,
 
-.PHONY: all flow synth floorplan scan pdn place repair picture check-floorplan equivalence early clean-flow FORCE
+.PHONY: all doc-picture flow synth floorplan scan pdn place repair picture check-floorplan equivalence early clean-flow FORCE
 all: flow
 
 # Input stamps
@@ -54,6 +54,11 @@ picture: $(BUILD)/repair/placed.png
 $(BUILD)/repair/placed.png: $(BUILD)/repair/repair.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -no_splash -exit flow/picture.tcl
 
+# Copy the picture that the README shows
+doc-picture: $(BUILD)/repair/placed.png
+	mkdir -p doc/images
+	cp $< doc/images/placed.png
+
 # Floorplan and scan check
 check-floorplan: $(BUILD)/repair/repair.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef))
@@ -69,8 +74,14 @@ early: $(BUILD)/repair/repair.def
 UNIT_TARGETS := $(patsubst tests/unit/%/unit.mk,unit-%,$(wildcard tests/unit/*/unit.mk))
 .PHONY: ci signoff-quick
 signoff-quick:
-	signoff run signoff/cdr_seek.toml --only lock,design,bench
-ci: $(UNIT_TARGETS) signoff-quick flow equivalence early
+	signoff run signoff/cdr_seek.toml --only lock,design,bench,coverage,mutants --out build/signoff/quick
+
+# Regenerated test vectors must equal the committed ones
+.PHONY: check-vectors
+check-vectors:
+	python3 tests/cases/generate.py --check
+
+ci: check-vectors $(UNIT_TARGETS) signoff-quick flow equivalence early
 
 clean-flow:
 	rm -rf $(BUILD)

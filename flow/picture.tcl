@@ -6,4 +6,4 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 2.5 $::env(IMAGE)
+save_image -resolution 4.5 $::env(IMAGE)

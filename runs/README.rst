@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner (1.08 V,
+125 C) with 5% derates and 0.3 ns setup uncertainty; before the clock tree, clocks are ideal, so
+hold figures there only show where hold repair will be needed. A dash means that the run did not
+reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - r01
+     - 8233ba7
+     - synthesis, four lanes
+     - -0.40 (estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r01_lane_sizing`
+   * - r02
+     - ff2e18f
+     - placement repair, two lanes
+     - +1.013
+     - 0.00
+     - -0.49
+     - \-
+     - \-
+     - 2,037,204 (51% of the provisional core)
+     - :doc:`r02_trial_placement`
