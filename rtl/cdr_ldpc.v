@@ -448,6 +448,8 @@ module cdr_ldpc (
     assign llr_mem_mask = idle ? load_mask : {64{1'b1}};
 
     // write queue storage
+    integer slot;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_valid <= {DEPTH{1'b0}};
@@ -461,21 +463,30 @@ module cdr_ldpc (
             head_pointer <= 3'd0;
             entry_count <= 4'd0;
         end else begin
+            // Write each slot through a constant part-select. Yosys turns a part-select write at
+            // a variable offset into an out-of-range read that Verilator does not model.
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+                if (read_issue && allocate_pointer == slot[2:0]) begin
+                    entry_valid[slot] <= 1'b1;
+                    entry_tag[slot*2 +: 2] <= current_tag;
+                    entry_address[slot*9 +: 9] <= candidate_address;
+                    entry_rotation[slot*3 +: 3] <= candidate_rotation;
+                    entry_position[slot*3 +: 3] <= position;
+                end
+                if (pop && head_pointer == slot[2:0]) begin
+                    entry_valid[slot] <= 1'b0;
+                end
+                if (p3_valid && p3_entry == slot[2:0]) begin
+                    entry_q[slot*64 +: 64] <= q_word;
+                    entry_signs[slot*8 +: 8] <= read_signs;
+                end
+            end
+
             if (read_issue) begin
-                entry_valid[allocate_pointer] <= 1'b1;
-                entry_tag[allocate_pointer*2 +: 2] <= current_tag;
-                entry_address[allocate_pointer*9 +: 9] <= candidate_address;
-                entry_rotation[allocate_pointer*3 +: 3] <= candidate_rotation;
-                entry_position[allocate_pointer*3 +: 3] <= position;
                 allocate_pointer <= allocate_pointer + 3'd1;
             end
             if (pop) begin
-                entry_valid[head_pointer] <= 1'b0;
                 head_pointer <= head_pointer + 3'd1;
-            end
-            if (p3_valid) begin
-                entry_q[p3_entry*64 +: 64] <= q_word;
-                entry_signs[p3_entry*8 +: 8] <= read_signs;
             end
             if (read_issue && !pop) begin
                 entry_count <= entry_count + 4'd1;
