@@ -6,6 +6,11 @@ synth = "build/flow/synth/netlist.v"
 def = "build/flow/final/final.def"
 gds = "build/flow/final/final.gds"
 
+# the platform's views, with the pads and bond pads that the pad ring places
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
 # pad Liberty for each corner
 [[corner]]
 name = "slow_1p08V_125C"
@@ -87,3 +92,31 @@ output_ns = [0.0, 20.0]
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
+
+# SPI domain reset
+# The SPI domain is reset by rst_n, by spi_cs_n high and until the core arms it. SCK is stopped
+# whenever any of these can release the reset, so no synchronizer can serve and none is needed.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "spi_cs_n", "u_core.u_regs.armed"]
+to = ["u_core.u_spi.*"]
+reason = "SCK is stopped while spi_cs_n is high, and the core arms the port only while spi_cs_n is high, so the release never meets an SCK edge"
+
+# chip and ADC resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_regs.control_adc_reset", "u_core.u_reset_sync_adc.second_stage"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through the reset synchronizer of each domain"
+
+# toggles and pins taken through two flip-flops
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "u_core.u_capture.u_adc.flag", "u_core.u_regs.spi_acknowledge_toggle", "u_core.u_spi.request_toggle"]
+reason = "request and acknowledge toggles, the ADC sample flag and asynchronous pins, each into a two-flop synchronizer"
+
+# words held while their toggle crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.u_adc.holding", "u_core.u_spi.request_write", "u_core.u_spi.request_address", "u_core.u_spi.request_data", "u_core.u_regs.spi_read_word"]
+reason = "each word is held from before its toggle changes until the other side has taken it"
