@@ -1,0 +1,56 @@
+# Own checks
+
+CHECKS_DIR := build/checks
+CHECKS_NETLIST ?= $(BUILD)/repair/repair.v
+CHECKS_CHAINS ?= $(wildcard $(BUILD)/place/chains.txt)
+CHECKS_DEF ?= $(BUILD)/repair/repair.def
+CHECKS_CTS_DEF ?= $(BUILD)/cts/cts.def
+CHECKS_SIGNOFF ?= build/signoff/full
+CHECKS_NETS := VDD VSS
+CHECKS_CASES := tests/cases
+
+.PHONY: checks check-scan check-current check-ir check-utilization check-clock-tree check-cases
+
+checks: check-scan check-reset-x check-current check-ir check-utilization check-clock-tree
+
+# Scan shift through every chain
+check-scan:
+	scripts/scan_shift.sh $(CHECKS_NETLIST) $(CHECKS_CHAINS)
+
+# Supply current density at raised power
+check-current:
+	for net in $(CHECKS_NETS); do \
+		python3 scripts/current_density.py --current $(CHECKS_SIGNOFF)/ir/$$net.current.csv --def $(CHECKS_SIGNOFF_DEF) \
+			--tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) --net $$net || exit 1; \
+	done
+CHECKS_SIGNOFF_DEF ?= $(BUILD)/final/final.def
+
+# Static IR drop at raised power
+check-ir:
+	python3 scripts/ir_drop.py $(CHECKS_SIGNOFF)/report.json
+
+# Core utilization
+check-utilization:
+	python3 scripts/utilization.py --def $(CHECKS_DEF) --lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+# Clock insertion delay and skew after the tree
+check-clock-tree:
+	mkdir -p $(CHECKS_DIR)
+	DEF=$(CHECKS_CTS_DEF) SDC=constraints/func.sdc REPORT=$(CHECKS_DIR)/clock_tree.txt FANOUT_LIMIT=100 \
+		openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1 \
+		|| { grep -E "^(PASS|FAIL|Error)" $(CHECKS_DIR)/clock_tree.log; exit 1; }
+	cat $(CHECKS_DIR)/clock_tree.txt
+
+# Each check on its own good and bad cases
+# A bad case must fail, so its command is inverted.
+check-cases:
+	python3 scripts/current_density.py --current $(CHECKS_CASES)/current_density/pass.csv \
+		--def $(CHECKS_CASES)/current_density/grid.def --tech-lef $(TECH_LEF) --net VDD
+	! python3 scripts/current_density.py --current $(CHECKS_CASES)/current_density/fail.csv \
+		--def $(CHECKS_CASES)/current_density/grid.def --tech-lef $(TECH_LEF) --net VDD
+	python3 scripts/ir_drop.py $(CHECKS_CASES)/ir_drop/pass.json
+	! python3 scripts/ir_drop.py $(CHECKS_CASES)/ir_drop/fail.json
+	python3 scripts/utilization.py --def $(CHECKS_CASES)/utilization/pass.def --lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef))
+	! python3 scripts/utilization.py --def $(CHECKS_CASES)/utilization/fail.def --lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+include tools/checks.mk

@@ -1,0 +1,138 @@
+# Clock insertion delay and skew report
+
+# Read views and the layout
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(DEF)
+read_sdc $::env(SDC)
+source $::env(RC_SCRIPT)
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+set report [open $::env(REPORT) w]
+set passed 0
+set failed 0
+
+# Print to the log and the report
+proc say {report text} {
+    puts $text
+    puts $report $text
+}
+
+# Find the largest fanout of a clock net
+set largest 0
+set largest_net ""
+foreach net [sta::find_all_clk_nets] {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    if {$sinks > $largest} {
+        set largest $sinks
+        set largest_net [$net getName]
+    }
+}
+set fanout_limit $::env(FANOUT_LIMIT)
+if {$largest <= $fanout_limit} {
+    say $report "PASS  clock tree built: largest clock net $largest_net drives $largest pins, at most $fanout_limit"
+    incr passed
+} else {
+    say $report "FAIL  no clock tree: clock net $largest_net drives $largest pins, more than $fanout_limit"
+    incr failed
+}
+
+# Clock insertion delay at a pin
+# The rising edge at the pin is the active one of every flip-flop in this kit. Behind an inverter it comes from the
+# clock's falling edge, whose time is read from the path's tag and taken off.
+proc insertion {pin} {
+    set delays ""
+    foreach vertex [$pin vertices] {
+        foreach min_max {min max} {
+            set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+            if {$path eq "NULL"} continue
+            if {![regexp {^\S+ \S+ \^?(?:min|max) (\S+) ([\^v]) } [$path tag] match clock transition]} {
+                error "clock tree: unreadable path tag at [get_full_name $pin]: [$path tag]"
+            }
+            set edge_time [lindex [[get_clocks $clock] waveform] [expr {$transition eq "v"}]]
+            lappend delays [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+        }
+    }
+    return $delays
+}
+
+# Collect clock pins of registers on port paths
+set control_ports {rst_n scan_mode scan_en test_mode}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni $control_ports} {
+        lappend inputs $port
+    }
+}
+set groups {}
+foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $end endpoint]
+    if {![$pin is_top_level_port]} {
+        dict lappend groups "registers after inputs" [$pin instance]
+    }
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $end startpoint]
+    if {![$pin is_top_level_port]} {
+        dict lappend groups "registers before outputs" [$pin instance]
+    }
+}
+foreach inst [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
+    dict lappend groups "SRAM clock pins" $inst
+}
+if {![dict exists $groups "SRAM clock pins"]} {
+    say $report "FAIL  no SRAM found"
+    incr failed
+}
+
+# Report insertion delay and skew by group and clock
+foreach group [dict keys $groups] {
+    set by_clock {}
+    foreach inst [lsort -unique [dict get $groups $group]] {
+        foreach pin [get_pins -quiet -of_objects $inst -filter "is_clock==1"] {
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] == 0} continue
+            set times [insertion $pin]
+            if {$times eq ""} {
+                say $report "FAIL  $group: no clock arrival at [get_full_name $pin]"
+                incr failed
+                continue
+            }
+            foreach clock $clocks {
+                dict lappend by_clock [get_name $clock] [list [::tcl::mathfunc::min {*}$times] [::tcl::mathfunc::max {*}$times] [get_full_name $pin]]
+            }
+        }
+    }
+    if {[dict size $by_clock] == 0} {
+        say $report "FAIL  $group: no clocked pins"
+        incr failed
+        continue
+    }
+    dict for {clock entries} $by_clock {
+        set early [lsort -real -index 0 $entries]
+        set late [lsort -real -index 1 $entries]
+        set first [lindex $early 0]
+        set last [lindex $late end]
+        set skew [expr {[lindex $last 1] - [lindex $first 0]}]
+        say $report [format "PASS  %s, %s, %d pins timed: insertion delay %.3f to %.3f ns, skew %.3f ns (earliest %s, latest %s)" \
+            $group $clock [llength $entries] [lindex $first 0] [lindex $last 1] $skew [lindex $first 2] [lindex $last 2]]
+        incr passed
+    }
+}
+
+say $report "$passed passed, $failed failed"
+close $report
+if {$failed > 0} {
+    exit 1
+}
