@@ -22,6 +22,13 @@ module cdr_reset_sync (
   end
 
   // Hand the pin straight through in scan mode so that the tester controls every reset
-  assign rst_sync_n = scan_mode ? rst_n : second_stage;
+  // The bypass is a kit mux cell, as in the clock muxes, because synthesis builds a mux written as logic with a
+  // term rst_n AND second_stage, through which the raw reset reaches every flip-flop of the domain outside scan mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0(second_stage),
+    .A1(rst_n),
+    .S(scan_mode),
+    .X(rst_sync_n)
+  );
 
 endmodule

@@ -103,11 +103,13 @@ to = ["u_core.u_spi.*"]
 reason = "SCK is stopped while spi_cs_n is high, and the core arms the port only while spi_cs_n is high, so the release never meets an SCK edge"
 
 # chip and ADC resets
+# scan_mode is held low in func and bist, so the bypass cells pass the synchronized resets and the scheme is checked in both.
+# scan_shift holds rst_n high, so no reset crosses there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_regs.control_adc_reset", "u_core.u_reset_sync_adc.second_stage"]
 modes = ["func", "bist"]
-reason = "asserted asynchronously and released through the reset synchronizer of each domain"
+reason = "rst_n and CONTROL.adc_reset assert at once and are released through the two-flop reset synchronizer of the core or ADC domain. The ADC domain's reset enters the capture unit through a two-flop synchronizer of its own."
 
 # toggles and pins taken through two flip-flops
 [[crossing]]

@@ -12,10 +12,12 @@ KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 RUNS = ["registers", "table", "reset_frame", "select_reset", "commands", "seek", "bist"]
 HOST_FILES = ["cdr_spi.v", "cdr_regs.v", "cdr_sequencer.v"]
 OTHER_RTL = ["cdr_sync.v", "cdr_reset_sync.v", "cdr_clock_gate.v", "cdr_sram_256x32.v", "cdr_mbist.v", "cdr_mbist_checker.v"]
-BENCH = ["cdr_host_tb.sv", "cdr_host_units.sv", "sg13g2_slgcp_1.v"]
+BENCH = ["cdr_host_tb.sv", "cdr_host_units.sv"]
 MODELS = [
     os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
     os.path.join(KIT, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v"),
+    os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"),
 ]
 
 MUTANTS = [

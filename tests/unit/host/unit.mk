@@ -5,9 +5,10 @@ HOST_BUILD := build/unit_host
 HOST_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 HOST_RTL := rtl/cdr_spi.v rtl/cdr_regs.v rtl/cdr_sequencer.v rtl/cdr_sync.v rtl/cdr_reset_sync.v \
   rtl/cdr_clock_gate.v rtl/cdr_sram_256x32.v rtl/cdr_mbist.v rtl/cdr_mbist_checker.v
-HOST_BENCH := $(HOST_DIR)/cdr_host_tb.sv $(HOST_DIR)/cdr_host_units.sv $(HOST_DIR)/sg13g2_slgcp_1.v
+HOST_BENCH := $(HOST_DIR)/cdr_host_tb.sv $(HOST_DIR)/cdr_host_units.sv
 HOST_MODELS := $(HOST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-  $(HOST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $(HOST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(HOST_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(HOST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 HOST_RUNS := registers table reset_frame select_reset commands seek bist
 
 .PHONY: unit-host unit-host-synth
