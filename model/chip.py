@@ -144,7 +144,7 @@ def seek(samples, config, lanes=4):
         correlator.accumulate(ram, bins, size, s, offset)
     mode, sideband = correlator.decide(ram, size, config["band_threshold"])
     mer_value = mer.mer(values)
-    out.update(decoded=decoded, mode=mode, sideband=sideband, mer=mer_value, values=values)
+    out.update(decoded=decoded, mode=mode, sideband=sideband, mer=mer_value, values=values, pilot_ram=ram)
     out["result_word"] = result_word(1, 1, int(decoded["parity_ok"]), int(decoded["crc_ok"]), offset, mode,
                                      sideband, decoded["iterations"], mer_value)
     return out

@@ -73,6 +73,7 @@ module cdr_seek_tb;
   localparam int F_SECOND_LDPC_CFG = 28;
   localparam int F_SECOND_LDPC_RESULT = 29;
   localparam int F_SECOND_SIC_WORD = 30;
+  localparam int F_SECOND_BEACON_RESULT = 31;
   localparam int V_BEACON = 0;
   localparam int V_CYCLES = 1;
   localparam int V_LDPC = 2;
@@ -81,6 +82,7 @@ module cdr_seek_tb;
   localparam int V_CAPTURE = 5;
   localparam int V_RESULT = 6;
   localparam int V_SECOND_LDPC = 7;
+  localparam int V_BOUNDARY = 8;
 
   // pin timing
   localparam real ADC_LAUNCH_NS = 100.0;
@@ -88,6 +90,7 @@ module cdr_seek_tb;
   localparam real SPI_GAP_NS = 200.0;
   localparam real SPI_TAIL_NS = 50.0;
   localparam real LAND_MARGIN_NS = 150.0;
+  localparam logic [11:0] ADC_DECOY_WORD = 12'h7FF;
 
   // pins
   logic clk;

@@ -99,6 +99,11 @@ task automatic adc_reset_pause(input longint last_pair, output longint next_pair
   spi_write(REG_CONTROL, 32'h0);
   wait_ns(500.0);
 
+  // The ADC domain leaves reset two edges after CONTROL.adc_reset clears, so an I word held on the
+  // pins now and the Q word launched at the first edge must never form a sample.
+  adc_iq = 1'b0;
+  adc_data = ADC_DECOY_WORD;
+
   // The restart skips one edge number when needed so that the ADC domain's first captured word after
   // its two-edge reset release is an I word.
   if (adc_edge % 2 == 1)
@@ -106,7 +111,8 @@ task automatic adc_reset_pause(input longint last_pair, output longint next_pair
   adc_first_valid_launch = adc_edge + 2;
   next_pair = (adc_edge + 2) >>> 1;
   adc_start($realtime + 50.0 + random_ns(100.0));
-  note($sformatf("ADC domain released, first word captured is the I of pair %0d", next_pair));
+  note($sformatf("ADC domain released with an I word on the pins, first word captured is the I of pair %0d",
+                 next_pair));
 endtask
 
 // Raw capture cut by two ADC-domain resets, with the sample flag at 1 and then at 0. Each reset
@@ -255,6 +261,51 @@ task automatic spi_frame_across_reset(input int release_bit);
   expect_register("IRQ_ENABLE not written by the frame across rst_n", REG_IRQ_ENABLE, 32'h7, 32'h0);
 endtask
 
+// The core reset ends two core clock edges after rst_n rises, and only then can the port be armed by
+// seeing spi_cs_n high. A frame whose spi_cs_n falls between the second and the third edge is ignored.
+task automatic spi_frame_before_core_release();
+  judging = 1'b0;
+  rst_n = 1'b0;
+  spi_deselected_clocks(8);
+  wait_ns(200.0);
+  @(posedge clk);
+  #1.0;
+  rst_n = 1'b1;
+  repeat (2) @(posedge clk);
+  #(period_ns / 2.0);
+  spi_words[0] = 32'h0000_0007;
+  spi_frame(8'h02, REG_IRQ_ENABLE, 1'b0, 56, $realtime, SPI_LEAD_NS, -1);
+  judging = 1'b1;
+  note("write of IRQ_ENABLE with spi_cs_n falling between the second and third core edge after rst_n rose");
+  expect_register("IRQ_ENABLE not written by a frame that starts before the core reset ends", REG_IRQ_ENABLE,
+                  32'h7, 32'h0);
+endtask
+
+// An FFT with pilot accumulation keeps the correlator running for 63 more cycles before busy falls.
+// Time three FFTs of 512 points on the same pair, with pilot_enable at 0, 1 and 0.
+task automatic fft_pilot_timing();
+  real plain_ns;
+  real pilot_ns;
+  real again_ns;
+  real extra_ns;
+  spi_write(REG_IRQ_ENABLE, 32'h2);
+  fft_step(0, 1'b0, plain_ns);
+  fft_step(0, 1'b1, pilot_ns);
+  fft_step(0, 1'b0, again_ns);
+  spi_write(REG_IRQ_ENABLE, 32'h0);
+
+  // allow the landing jitter of the command and the 100 ns poll of irq
+  extra_ns = 63.0 * period_ns;
+  note($sformatf("FFT of 512 points: %0.1f ns without pilots, %0.1f ns with, %0.1f ns without again", plain_ns,
+                 pilot_ns, again_ns));
+  expect_true($sformatf("FFT with pilot_enable lasts %0.1f ns longer, within 200 ns of %0.1f ns",
+                        pilot_ns - plain_ns, extra_ns),
+              pilot_ns - plain_ns > extra_ns - 200.0 && pilot_ns - plain_ns < extra_ns + 200.0);
+  expect_true($sformatf("FFT without pilot_enable after one with it lasts %0.1f ns longer, within 200 ns of 0",
+                        again_ns - plain_ns),
+              again_ns - plain_ns > -200.0 && again_ns - plain_ns < 200.0);
+endtask
+
 // register map, result table, framing and interrupts over SPI
 task automatic run_spi();
   logic [31:0] data;
@@ -273,6 +324,7 @@ task automatic run_spi();
   spi_frame_across_reset(13);
   spi_frame_across_reset(30);
   spi_frame_across_reset(50);
+  spi_frame_before_core_release();
 
   // reset values
   expect_register("ID", REG_ID, 32'hFFFF_FFFF, 32'hCD5E_0001);
@@ -405,6 +457,7 @@ task automatic run_spi();
     expect_register($sformatf("command refused with SYMBOL_CFG 0x%03h", value), REG_STATUS, 32'h5, 32'h4);
   end
   spi_write(REG_SYMBOL_CFG, 32'h100);
+  fft_pilot_timing();
 
   // a command under datapath reset is refused
   spi_write(REG_CONTROL, 32'h2);

@@ -86,10 +86,10 @@ task automatic check_ldpc(input int index, input int result_field, input int wor
     fail({label, ": the vector file has no model result"});
 endtask
 
-// beacon search at offsets -64, 0 and +64 with window errors, and on noise
+// beacon search at offsets -64, 0 and +64 with window errors, on noise, and at the threshold boundary
 task automatic run_beacon();
   real unused_ns;
-  watchdog_ns = 6.0e6;
+  watchdog_ns = 9.0e6;
   load_vectors("beacon");
   startup();
   spi_write(REG_IRQ_ENABLE, 32'h7);
@@ -102,11 +102,35 @@ task automatic run_beacon();
     else
       note($sformatf("beacon case %0d: offset %0d, window error %0d samples", index, $signed(offset[7:0]),
                      case_field(index, F_WINDOW)));
+    if (case_valid(index, V_BOUNDARY))
+      configure_case(index);
     raw_capture(index, index % 2);
     fft_step(index % 2, 1'b0, unused_ns);
     search_step(index % 2);
     check_beacon(index, $sformatf("beacon case %0d", index));
+    if (case_valid(index, V_BOUNDARY))
+      check_threshold_boundary(index, index % 2);
   end
+endtask
+
+// search the same bins again one threshold step above the largest one that finds the beacon
+task automatic check_threshold_boundary(input int index, input int pair);
+  logic [31:0] setting;
+  logic [31:0] result;
+  setting = case_field(index, F_CORR_CFG);
+  if (case_field(index, F_BEACON_RESULT) & 32'h100)
+    note($sformatf("beacon case %0d is found at its boundary threshold %0d", index, setting[7:0]));
+  else
+    fail($sformatf("beacon case %0d: the vector file does not find it at threshold %0d", index, setting[7:0]));
+  setting[7:0] = setting[7:0] + 8'd1;
+  spi_write(REG_CORR_CFG, setting);
+  note($sformatf("beacon case %0d searched again at threshold %0d", index, setting[7:0]));
+  search_step(pair);
+  spi_read(REG_BEACON_RESULT, result);
+  expect_equal($sformatf("beacon case %0d BEACON_RESULT at threshold %0d against the model", index, setting[7:0]),
+               result & 32'h1FF, case_field(index, F_SECOND_BEACON_RESULT));
+  expect_equal($sformatf("beacon case %0d not found at threshold %0d", index, setting[7:0]), result & 32'h100,
+               32'h0);
 endtask
 
 // seek on a noise-only channel, a full seek, and a seek that reaches beacon_limit
@@ -197,7 +221,7 @@ endtask
 task automatic run_ldpc();
   real unused_ns;
   logic [31:0] data;
-  watchdog_ns = 6.0e6;
+  watchdog_ns = 9.0e6;
   load_vectors("ldpc");
   startup();
   spi_write(REG_IRQ_ENABLE, 32'h7);
@@ -217,4 +241,17 @@ task automatic run_ldpc();
   load_step(0, 1'b1, 1'b1);
   decode_step(unused_ns);
   check_ldpc(0, F_SECOND_LDPC_RESULT, F_SECOND_SIC_WORD, "decode without early stop");
+
+  // load a symbol whose equalized values all saturate, so the MER sees no error
+  configure_case(1);
+  raw_capture(1, 1);
+  fft_step(1, 1'b0, unused_ns);
+  load_step(1, 1'b1, 1'b1);
+  spi_read(REG_MER, data);
+  note($sformatf("MER of an error-free SIC symbol: 0x%03h", data[8:0]));
+  if (case_valid(1, V_MER))
+    expect_equal("MER of an error-free SIC symbol against the model", data & 32'h1FF, case_field(1, F_MER));
+  else
+    fail("the vector file has no model MER for the error-free symbol");
+  expect_equal("MER valid and 255 for an error-free SIC symbol", data & 32'h1FF, 32'h1FF);
 endtask

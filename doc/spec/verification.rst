@@ -62,7 +62,10 @@ model's less a delay of 0 to 16 samples, prints the delay, and compares every ot
 To test the ADC-domain reset, the bench stops ``adc_clk`` two edges after it launched the Q word of
 the last pair, so that the pair has been captured, writes CONTROL.adc_reset to 1 and back to 0, and
 restarts the clock. The two edges that release the domain's reset synchronizer carry words that are
-lost, and the third captures an I word.
+lost, and the third captures an I word. While the clock is stopped the bench holds an I word
+(0x7FF) on the pins, and the first edge launches a Q word, so those two lost words would form a
+sample if the domain left reset before its second edge. The capture would then start one sample
+early and its metric would differ from the model's.
 
 Runs
 ----
@@ -92,8 +95,9 @@ Runs
    * - ``test=resets``
      - The ADC domain alone (CONTROL.adc_reset) is reset twice inside one raw capture, once with
        the sample flag at 1 and once at 0, with the ADC clock held between the pairs and an I word
-       at the first edge after each release. The capture restarts after each reset, so the whole
-       beacon symbol is played after the second one and its metric must match the model exactly.
+       at the first edge after each release, and with an I word then a Q word on the two release
+       edges. The capture restarts after each reset, so the whole beacon symbol is played after the
+       second one and its metric must match the model exactly.
        The datapath alone (CONTROL.datapath_reset) is reset in mid-capture: STATUS goes idle, a
        command is refused, CHANNEL, SYMBOL_CFG and four result words keep their values, and the same
        frame releases the reset and starts a new raw capture in its next word, whose first sample
@@ -104,27 +108,38 @@ Runs
      - R2, the reset rules of the specification
    * - ``test=spi``
      - ``rst_n`` released during bits 3, 13, 30 and 50 of a write frame (the frame must be ignored),
-       the reset value of every register, read-write registers single and in bursts, read-only and
-       unmapped addresses, the result table in one 256-word burst each way and in single words, a
-       burst running off the table, a partial last word, unknown command bytes, the turnaround byte
-       reading 0, a command refused while busy and under datapath reset, IRQ_STATUS with the
-       interrupt disabled and enabled, and write-one-to-clear. All at 10 MHz with a random phase.
+       a write frame whose ``spi_cs_n`` falls half a cycle after the second core clock edge that
+       follows the release of ``rst_n`` (ignored, because the core reset ends at that edge and the
+       port has not yet seen ``spi_cs_n`` high), the reset value of every register, read-write
+       registers single and in bursts, read-only and unmapped addresses, the result table in one
+       256-word burst each way and in single words, a burst running off the table, a partial last
+       word, unknown command bytes, the turnaround byte reading 0, a command refused while busy and
+       under datapath reset, IRQ_STATUS with the interrupt disabled and enabled, and
+       write-one-to-clear. Three FFTs of 512 points on one pair
+       with pilot_enable 0, 1 and 0 are timed from the last SCK edge to ``irq``. The second must
+       take 63 core cycles longer than the first and the third as long as the first, each within
+       200 ns. All at 10 MHz with a random phase.
      - R3, M1, M2, S5
    * - ``test=beacon``
      - N = 512, raw capture, FFT and search of beacon symbols at offsets -64, 0 and +64 with window
        errors of 0, 3 and 7 samples, a second path and a random carrier phase, and of noise alone.
        BEACON_RESULT, BEACON_METRIC and SEARCH_CYCLES (for the lane count read from CAPABILITY) are
-       compared with the model, and the offset found with the one transmitted.
+       compared with the model, and the offset found with the one transmitted. A weak beacon
+       (offset -21, -8 dB SNR) is searched at the largest beacon_threshold that still finds it (72
+       with the committed vectors) and again at one above, where it must not be found.
      - R4, S1
    * - ``test=seek``
      - N = 512. A seek on noise alone with a short acquisition limit must end, write a result word
        of only the written bit and raise ``irq``. A seek on a whole frame (offset +37, hybrid
        spectrum on both sidebands, a second path, a random carrier phase, a fractional frequency
-       offset of 0.13 bin, 211 samples of timing offset, 18 dB SNR) must lock, find the beacon,
-       decode the SIC with parity and CRC good and return the transmitted offset, spectrum mode,
-       sideband and SIC word. The result word and the capture, beacon, spectrum, decode and MER
-       registers are compared with the model. A third seek, with beacon_limit 1 on a frame whose
-       beacon comes later, must end with a result word of the written and locked bits.
+       offset of 0.13 bin, 211 samples of timing offset, 18 dB SNR, four data symbols before the
+       beacon) must lock, find the beacon, decode the SIC with parity and CRC good and return the
+       transmitted offset, spectrum mode, sideband and SIC word. The beacon is the third symbol
+       after lock, so it lands in pair 0. The band_threshold is the largest that still gives the
+       transmitted spectrum (108 with the committed vectors). The result word and the capture,
+       beacon, spectrum, decode and MER registers are compared with the model. A third seek, with
+       beacon_limit 1 on a frame whose beacon comes later, must end with a result word of the
+       written and locked bits.
      - S2, S4
    * - ``test=ldpc``
      - N = 2,048. One SIC symbol at 3 dB SNR with two paths is captured, transformed and loaded.
@@ -132,7 +147,9 @@ Runs
        good and the SIC word sent. The same bins are loaded again and decoded for exactly 3
        iterations without early stop. Both results are compared with the model. Every layer of this
        code shares block columns with the next one, so the decoder's forwarding path and its
-       7-cycle assertion are exercised.
+       7-cycle assertion are exercised. Last, a SIC symbol of N = 512 whose pilots lie 33.6 dB under
+       its data is loaded with first and last. Every equalized value saturates, so the MER estimator
+       sees no error and MER must read 255 with its valid bit set.
      - R6
 
 Figures
@@ -170,7 +187,14 @@ repository's root after any change of a unit model::
 
 With ``--check`` it writes nothing, compares what it would write with the committed files, and exits
 with 1 if any of them is stale. It stops with an error when a case no longer shows what it was made
-for, for example when the workload's codeword converges or the seek's model misses the beacon.
+for, for example when the workload's codeword converges, the seek's model misses the beacon, the
+boundary beacon's threshold has bit 2 set or lies outside 16 to 254, or an equalized value of the
+error-free symbol does not saturate.
+
+The threshold cases sit exactly on the decision rules of the correlator section. For the weak beacon
+the generator takes the largest threshold T with 2,048 x peak > T x (sum of the other metrics), and
+for the seek the largest band threshold at which the model's decision is still the transmitted mode
+and sideband. It checks that one step above changes the outcome.
 
 The frames come from ``model/transmit.py``: the beacon, SIC symbols carrying an LDPC codeword of a
 random payload with its CRC in the transmitted bit order, and data symbols in the subbands of the
@@ -209,8 +233,10 @@ pads. Every run starts from the repository's root. The plusargs of each run are:
 Results
 -------
 
-All seven runs were run on the RTL with Verilator 5.046, one after another on a shared machine, with
-the default seeds and ``+period_ns=9.574``.
+All seven runs were run on the RTL by sign-off's bench check (``signoff run signoff/cdr_seek.toml
+--only bench``) with Verilator 5.046, the default seeds and ``+period_ns=9.574``, on a shared
+machine. The beacon and ldpc runs were repeated after their watchdogs were raised to 9 ms, with the
+same results.
 
 .. list-table::
    :header-rows: 1
@@ -223,47 +249,75 @@ the default seeds and ``+period_ns=9.574``.
    * - ``test=workload``
      - pass
      - 41
-     - 8 ms
-     - 4.8 s
+     - 9 ms
+     - 6.7 s
    * - ``test=bist``
      - pass
      - 55
      - 3 ms
-     - 1.6 s
+     - 2.5 s
    * - ``test=resets``
-     - fail, 1 mismatch
+     - pass
      - 74
      - 4 ms
-     - 1.6 s
+     - 3.7 s
    * - ``test=spi``
      - pass
-     - 75
+     - 90
      - 3 ms
-     - 1.1 s
+     - 2.6 s
    * - ``test=beacon``
      - pass
-     - 65
-     - 4 ms
-     - 1.9 s
+     - 86
+     - 6 ms
+     - 4.6 s
    * - ``test=seek``
      - pass
      - 32
-     - 10 ms
-     - 6.1 s
+     - 11 ms
+     - 9.2 s
    * - ``test=ldpc``
      - pass
-     - 32
-     - 5 ms
-     - 2.4 s
+     - 46
+     - 6 ms
+     - 5.1 s
 
-The seven runs took 20 s together. The one mismatch is SPECTRUM, which reads 0x007 under
-CONTROL.datapath_reset, where the host interface section (:doc:`../interface`) says that the result
-registers read 0. The correlator's spectrum mode resets to 7 (no match). The check stays in until
-that section or the RTL is changed to agree.
+Sign-off reported 32.2 s of RTL simulation for the seven runs, against its limit of 40 s.
 
-The workload run printed ``beacon_search_cycles`` 67,618 and ``correlator_lanes`` 4, so the product
-is 270,472 against the limit of 280,000. The seek started its acquisition 8 samples after the
+The workload run printed ``beacon_search_cycles`` 133,150 and ``correlator_lanes`` 2, so the product
+is 266,300 against the limit of 280,000. The seek started its acquisition 8 samples after the
 planned pair, which is the time taken to clear the pilot RAM.
+
+Each check added for the threshold, reset and MER rules was seen to fail on a faulty design. The
+faults were taken from sign-off's mutant check or made in a copy of the RTL in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Faulty design
+     - Result
+   * - beacon at its boundary threshold of 72
+     - beacon threshold factor with bit 2 stuck at 1
+     - not found at 72, 2 mismatches
+   * - frame before the core reset ends
+     - core reset synchronizer bypassed
+     - IRQ_ENABLE written, 2 mismatches
+   * - I and Q words on the ADC release edges
+     - ADC reset synchronizer bypassed
+     - BEACON_METRIC differs, 1 mismatch
+   * - FFT timing with pilot_enable
+     - sequencer takes pilot_enable from the previous command
+     - 0 ns and 600 ns extra, 2 mismatches
+   * - MER of an error-free symbol
+     - ``res_valid`` not set when the error power is 0
+     - the SIC load never ends, 4 mismatches
+   * - seek with the beacon in pair 0
+     - pair 0 not given to the FFT in the beacon state
+     - no beacon found, 11 mismatches
+   * - seek at the band threshold boundary
+     - second pilot of a cycle dropped
+     - spectrum mode 7 instead of 1, 3 mismatches
 
 An earlier state of the same runs, with the vectors of that time, also passed on an intermediate
 synthesized netlist of the chip, with cell models written from the kit's Liberty and every flip-flop
@@ -279,3 +333,164 @@ The expected registers are only as good as the unit models, and the generator mu
 model changes. Where the model and the RTL disagree the run fails and the disagreement stays listed
 until one of them is fixed. The bench checks what the pins show. The units' internal handshakes and
 the memories' enable rule are checked by the assertions in the RTL, which fail the run when they fire.
+
+Own checks
+----------
+
+The project makes six checks of its own beside sign-off. Each check prints its progress and ends
+with the line ``N passed, N failed``. It exits non-zero when anything failed, and also when it
+cannot read its input, which then counts as one failure. The targets are in
+``scripts/checks.mk``, and ``make checks`` runs all six on the layout of the day. You choose another
+input with the variables in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Target
+     - What it checks
+     - Input
+   * - ``check-scan``
+     - ``scripts/scan_chains.py`` traces each chain from the ``scan_in`` pad through scan flip-flops,
+       buffers and inverters to the ``scan_out`` pad, checks that every scan flip-flop is in a chain
+       and, where the flow wrote ``chains.txt``, that each chain holds the same flip-flops in the
+       same order. ``tests/scan`` then shifts a random pattern through all six chains at once in
+       Icarus, with ``scan_clk`` at 40 ns and ``scan_mode`` and ``scan_en`` high after a reset. Each
+       ``scan_out`` must be known from the first cycle after reset and must repeat ``scan_in`` exactly
+       the traced number of cycles later, for at least 200 bits.
+     - ``CHECKS_NETLIST`` (``build/flow/repair/repair.v``, later ``build/flow/final/final.v``),
+       ``CHECKS_CHAINS``
+   * - ``check-reset-x``
+     - ``tests/reset_x`` runs the netlist in four states with the kit's cell models and no timing.
+       Every flip-flop starts unknown, ``rst_n`` is low for 300 core cycles with all clocks running,
+       and the chip then idles for 20,000 cycles around one SPI read of ID, CAPABILITY and CONTROL.
+       From the fifth cycle of reset on, ``irq``, ``bist_done``, ``bist_fail``, ``scan_out`` and the
+       enable of the MISO pad must be 0 or 1 on both edges of ``clk``. ``spi_miso`` must be z
+       whenever ``spi_cs_n`` has been high for 20 ns or its enable is low, and 0 or 1 otherwise.
+     - ``RESET_X_NETLIST``
+   * - ``check-current``
+     - ``scripts/current_density.py`` reads the per-segment currents of sign-off's IR analysis,
+       multiplies them by 1.25, and divides each by the width of the supply wire under it (the
+       narrowest one where several overlap, via metal included) or by the cuts of the via array
+       under it (the smallest one). Every result must stay within 70% of the layer's
+       DCCURRENTDENSITY in the technology LEF. A segment that lies on no wire or via of the net fails
+       the check, except one that joins a cell's own supply pin or lies in a pad.
+     - ``CHECKS_SIGNOFF`` (``build/signoff/full``), ``CHECKS_SIGNOFF_DEF``
+   * - ``check-ir``
+     - ``scripts/ir_drop.py`` reads ``ir_drop_pct`` from sign-off's report, scales it by 1.25 since a
+       static drop is linear in the load current, and allows at most 2% on each rail. A report in
+       which the ir check did not run fails.
+     - ``CHECKS_SIGNOFF``
+   * - ``check-utilization``
+     - ``scripts/utilization.py`` adds the LEF areas of the standard cells (fill and decap cells
+       left out) and macros of a DEF and divides by the core, the box of its rows. It fails above
+       57%, one point over the 56% target, and when a component is unplaced.
+     - ``CHECKS_DEF``
+   * - ``check-clock-tree``
+     - ``scripts/clock_tree.tcl`` reads a DEF after the clock tree into OpenROAD with the slow
+       corner, ``func.sdc``, placement parasitics and propagated clocks. It fails when a clock net
+       drives more than 100 pins, which means no tree was built. It then writes
+       ``build/checks/clock_tree.txt`` with the insertion delay range and skew, for each clock, at
+       the registers after the data inputs, the registers before the outputs, and the SRAMs'
+       clock pins. The skew is the latest late arrival less the earliest early one, so the derates
+       of ``func.sdc`` are in it.
+     - ``CHECKS_CTS_DEF`` (``build/flow/cts/cts.def``)
+
+``make check-cases`` runs the current, IR and utilization checks on small inputs written by hand in
+``tests/cases/current_density``, ``tests/cases/ir_drop`` and ``tests/cases/utilization``, one that
+must pass and one that must fail for each. You can run it without a layout.
+
+Each check was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - Bad input
+     - Result
+   * - scan chains
+     - ``build/flow/synth/netlist.v``, which has no chains
+     - chain 0 reaches nothing after 0 flip-flops, exit 1
+   * - scan shift
+     - ``repair.v`` with SCE of ``u_core.u_cap_bank1.read_data[5]`` tied to 0 by ``sed``
+     - chain 0 fails with 241 unknown bits, exit 1
+   * - reset
+     - ``repair.v`` with RESET_B of ``u_core.u_mbist.finished_flag`` tied to 1 by ``sed``
+     - ``bist_done`` unknown, exit 1
+   * - current density
+     - ``fail.csv`` with 0.3 mA in a 0.44 um Metal1 rail, 1.2 mA through a via of five cuts, and a
+       Metal3 segment with no wire under it
+     - Metal1 at 122% and Via1 at 107% of the allowed density, one segment unmatched, exit 1
+   * - IR drop
+     - ``fail.json`` with 1.68%, and the early sign-off report, which has no ir check
+     - 2.10% against 2%, and "the run left the ir check out", exit 1 both
+   * - utilization
+     - ``fail.def`` at 81%
+     - fails against 57%, exit 1
+   * - clock tree
+     - ``build/flow/repair/repair.def``, before the clock tree
+     - a clock net drives 1,913 pins, exit 1
+
+Own check results
+~~~~~~~~~~~~~~~~~
+
+These ran on the placed and repaired layout of the provisional core (``repair.v`` and
+``repair.def``), and the clock tree check on the first ``cts.def`` of the flow. The final netlist
+and a full sign-off run did not exist yet, so the scan and reset checks have not run on
+``final.v`` and the current and IR checks have no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Result
+     - Input
+   * - scan chains
+     - 7 passed. Chains of 1,101, 1,101, 1,101, 1,101, 1,100 and 1,100 flip-flops hold all 6,604
+       scan flip-flops and agree with ``chains.txt``.
+     - ``repair.v``
+   * - scan shift
+     - 6 passed. Chain 4 starts with the falling-edge flip-flop ``u_spi.miso_bit``, so it shifts in
+       1,099 cycles, one fewer than it has flip-flops.
+     - ``repair.v``
+   * - reset
+     - 3 passed with seeds 1 to 4, every output known on 43,294 clock edges, ID read as 0xCD5E_0001
+     - ``repair.v``
+   * - utilization
+     - 2 passed, 51.04% (836,495 um2 of cells and 1,200,709 um2 of macros over a core of
+       3,991,041 um2)
+     - ``repair.def``
+   * - clock tree
+     - 7 passed, insertion delay from the clock port at the slow corner, in ns
+       (clk_core 1.545 to 1.971 at the port registers and 1.523 to 1.866 at the SRAMs, clk_spi
+       0.991 to 1.856, clk_adc 0.894 to 1.077). The largest clock net drives 8 pins.
+     - ``cts.def``
+   * - current density, IR drop
+     - not run, no input yet
+     -
+
+Limits of the own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan bench has no delays. Its cell models are written from the slow corner's Liberty by
+Yosys, because the kit's flip-flop primitives update in the same step as their clock and lose bits
+behind a clock gate. Shift timing at 25 MHz is therefore left to static timing in the
+``scan_shift`` mode. The capture of a pattern and the unload of captured data are not simulated.
+
+The reset bench uses the kit's models without timing, in which a flip-flop behind a clock gate can
+take the new value of a flip-flop on the free clock in the same step. That can change the values
+after reset and can hide an unknown for a cycle, so a pass does not cover every order of events.
+Seeds 1 to 4 were run, which change only the ADC words, all with one reset length and with no SPI
+frame under way at the release of reset.
+
+The current check reads the column names that OpenROAD's ``analyze_power_grid -em_outfile``
+writes. It was tried on such a file for VDD of ``repair.def`` at the grid solver's default activity,
+not the workload, where it matched all 403,149 segments, so those figures are no result. The form of
+sign-off's ``NET.current.csv`` has not been seen yet, and the check stops on any other columns.
+The IR check reads ``ir_drop_pct`` as the worst net, or one figure a net when the name carries
+the net, and the report of a full run has not been seen either. The clock tree check reads wires
+as placement estimates, also after routing, and its figures agree with OpenROAD's
+``report_clock_latency`` on the same DEF but not with the latency report that the flow writes
+from its own database (clk_adc reaches 1.63 ns there), which has not been explained.

@@ -25,8 +25,8 @@ NO_OFFSET = 0xFFFF0000
 FIELDS = dict(base=0, length=1, symbol_cfg=2, freq=3, acq_cfg=4, corr_cfg=5, ldpc_cfg=6, valid=7,
               beacon_result=8, beacon_metric=9, cycles=10, ldpc_result=17, sic_word=18, mer=19, spectrum=20,
               capture_result=21, cfo=22, result_word=23, offset=24, mode=25, window=26, info_word=27,
-              second_ldpc_cfg=28, second_ldpc_result=29, second_sic_word=30)
-VALID = dict(beacon=0, cycles=1, ldpc=2, mer=3, spectrum=4, capture=5, result=6, second_ldpc=7)
+              second_ldpc_cfg=28, second_ldpc_result=29, second_sic_word=30, second_beacon_result=31)
+VALID = dict(beacon=0, cycles=1, ldpc=2, mer=3, spectrum=4, capture=5, result=6, second_ldpc=7, boundary=8)
 
 SYMBOL_512 = 0 | (64 << 2)
 SYMBOL_2048 = 2 | (256 << 2)
@@ -141,7 +141,38 @@ def make_beacon():
     case.update(offset=NO_OFFSET, window=0)
     beacon_expectation(samples, case, "beacon noise only")
     vectors.add(samples, **case)
+    samples, case = boundary_beacon()
+    vectors.add(samples, **case)
     vectors.write()
+
+
+# Draw weak beacons until one is found at a threshold with bit 2 clear and missed one above it
+def boundary_beacon():
+    rng = np.random.default_rng(19)
+    offset = -21
+    for draw in range(40):
+        samples = beacon_symbol(rng, 512, 64, offset, 2, -8.0)
+        case = base_case(SYMBOL_512)
+        config = settings(case)
+        bins = chip.transform(chip.raw_capture(samples, config), config)
+        result = chip.search(bins, config, 4)
+        if result["others"] == 0 or result["offset"] != offset:
+            continue
+        threshold = ((result["peak"] << correlator.FOUND_SHIFT) - 1) // result["others"]
+        if threshold < 16 or threshold > 254 or threshold & 4:
+            continue
+        case["corr_cfg"] = threshold | (correlator.BAND_THRESHOLD << 8)
+        case.update(offset=offset & 0xFF, window=2)
+        found_bins, found = beacon_expectation(samples, case, "beacon at threshold %d" % threshold)
+        config["beacon_threshold"] = threshold + 1
+        missed = chip.search(found_bins, config, 4)
+        assert found["found"] and not missed["found"], "the boundary case must flip at threshold %d" % threshold
+        case["second_beacon_result"] = chip.beacon_register(missed)
+        case["valid"] |= flag("boundary")
+        progress("beacon at threshold %d: found %d, at %d: found %d" % (threshold, found["found"], threshold + 1,
+                                                                      missed["found"]))
+        return samples, case
+    raise AssertionError("no draw puts the beacon threshold boundary in 16..254 with bit 2 clear")
 
 
 def make_resets():
@@ -200,7 +231,33 @@ def make_ldpc():
                 valid=flag("ldpc", "second_ldpc"))
     assert first["sic_word"] == sic["sic_word"]
     vectors.add(samples, **case)
+    samples, case = error_free_symbol()
+    vectors.add(samples, **case)
     vectors.write()
+
+
+# SIC symbol whose pilots lie 33.6 dB under the data, so that every equalized value saturates
+def error_free_symbol():
+    rng = np.random.default_rng(23)
+    size = 512
+    bins = np.zeros(size, dtype=complex)
+    for t in range(size):
+        if correlator.is_pilot(t, 1):
+            bins[t] = transmit.pilot(t) / 48.0
+        else:
+            bins[t] = transmit.qpsk(int(rng.integers(0, 2)), int(rng.integers(0, 2)))
+    phase = float(rng.uniform(0.0, 2.0 * math.pi))
+    samples = transmit.single_symbol(rng, size, 64, bins, 0, 2, 0, 0.0, phase, 0.0, None)
+    case = base_case(SYMBOL_512)
+    config = settings(case)
+    symbol_bins = chip.transform(chip.raw_capture(samples, config), config)
+    _, values = chip.sic_load([symbol_bins], config, 0)
+    magnitudes = set(abs(part) for value in values for part in value)
+    assert magnitudes == {32767}, "every equalized value must saturate"
+    case.update(offset=NO_OFFSET, mer=chip.mer_register(values), valid=flag("mer"))
+    assert case["mer"] == 0x1FF
+    progress("error-free SIC symbol: %d values, MER register %03x" % (len(values), case["mer"]))
+    return samples, case
 
 
 def make_seek():
@@ -221,11 +278,21 @@ def make_seek():
     offset = 37
     mode = correlator.MODE_HYBRID
     sideband = 3
-    frame = transmit.frame(rng, 512, 64, offset, mode, sideband, before=3, after=4, lead=211, echo_delay=3,
+    frame = transmit.frame(rng, 512, 64, offset, mode, sideband, before=4, after=4, lead=211, echo_delay=3,
                            echo_gain=0.3, phase=float(rng.uniform(0.0, 2.0 * math.pi)), frequency=0.13,
                            snr_db=18.0)
     expected = chip.seek(frame["samples"], settings(case))
     assert expected["locked"] and "beacon" in expected, "the seek model must lock and find the beacon"
+
+    # Set the band threshold to the largest value that still gives the transmitted spectrum
+    band_threshold = max(threshold for threshold in range(1, 256)
+                         if correlator.decide(expected["pilot_ram"], 512, threshold) == (mode, sideband))
+    case["corr_cfg"] = correlator.BEACON_THRESHOLD | (band_threshold << 8)
+    expected = chip.seek(frame["samples"], settings(case))
+    assert correlator.decide(expected["pilot_ram"], 512, band_threshold + 1) != (mode, sideband)
+    assert expected["beacon_symbol"] == 2, "the beacon must be the third symbol after lock, which goes to pair 0"
+    progress("seek station: band threshold %d is the last to give mode %d sideband %d"
+             % (band_threshold, mode, sideband))
     decoded = expected["decoded"]
     progress("seek station: lock at sample %d peak %d cfo %d, beacon in symbol %d offset %d, "
              "iterations %d parity %d crc %d, mode %d sideband %d, MER %d, result word %08x"
