@@ -92,3 +92,14 @@ $(EQ_PASSED): $(BUILD)/stamps/equivalence.sum
 	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml > log.txt 2>&1 || { tail -20 log.txt; exit 1; }
 	grep -i "verdict" $(EQ_DIR)/log.txt
 	touch $@
+
+# Stages after placement
+# Both take the slow and fast views, and time the flow and scan_shift constraints.
+TIMING_SDCS := constraints/flow.sdc constraints/functional.sdc constraints/scan_shift.sdc
+STAGE_INPUTS_cts := $(BUILD)/repair/repair.odb flow/cts.tcl flow/scenes.tcl $(TIMING_SDCS) $(LAYOUT_COMMON) $(FAST_LIBS)
+STAGE_INPUTS_route := $(BUILD)/cts/cts.odb flow/route.tcl flow/scenes.tcl $(TIMING_SDCS) $(LAYOUT_COMMON) $(FAST_LIBS) $(RCX_RULES)
+$(BUILD)/stamps/cts.sum: $(BUILD)/repair/repair.odb
+$(BUILD)/stamps/route.sum: $(BUILD)/cts/cts.odb
+$(eval $(call layout_stage,cts,$(BUILD)/repair/repair.odb,flow/cts.tcl))
+$(eval $(call layout_stage,route,$(BUILD)/cts/cts.odb,flow/route.tcl))
+$(BUILD)/route/route.v: $(BUILD)/route/route.odb
