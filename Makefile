@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 BUILD := build/flow
-THREADS := 8
+THREADS := 4
 
 # Kit views
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -16,7 +16,11 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 RC_SCRIPT := $(PLATFORM)/setRC.tcl
-export TECH_LEF CELL_LEFS SLOW_LIBS THREADS RC_SCRIPT
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+export TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS THREADS RC_SCRIPT RCX_RULES
 
 # Design sources
 RTL_FILES := $(sort $(wildcard rtl/*.v))
@@ -26,6 +30,7 @@ export DESIGN_TOP
 comma := ,
 
 .PHONY: all doc-picture flow synth floorplan scan pdn place repair picture check-floorplan equivalence early clean-flow FORCE
+.PHONY: cts route final gds routed-picture signoff
 all: flow
 
 # Input stamps
@@ -48,6 +53,59 @@ pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/place/place.odb
 repair: $(BUILD)/repair/repair.odb
 flow: repair picture check-floorplan
+
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+
+# Final layout
+# The routed database, DEF and netlist are copied to where sign-off reads them.
+FINAL := $(BUILD)/final
+final: $(FINAL)/final.def $(FINAL)/final.gds
+
+$(FINAL)/final.def: $(BUILD)/route/route.def $(BUILD)/route/route.v
+	mkdir -p $(@D)
+	cp $(BUILD)/route/route.odb $(FINAL)/final.odb
+	cp $(BUILD)/route/route.v $(FINAL)/final.v
+	cp $< $@
+
+# Stream the GDS
+GDS_VIEWS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+KLAYOUT_TECH := $(PLATFORM)/sg13g2.lyt
+$(FINAL)/streamed.gds: $(FINAL)/final.def scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $< --tech $(KLAYOUT_TECH) $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) \
+		$(foreach view,$(GDS_VIEWS),--gds $(view)) --output $@
+
+# Add seal ring and fill
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+$(FINAL)/final.gds: $(FINAL)/streamed.gds $(FINAL)/final.def scripts/finish_gds.py
+	python3 scripts/finish_gds.py --gds $< --def $(FINAL)/final.def --kit-scripts $(KIT_SCRIPTS) \
+		--work $(FINAL)/finish --output $@
+
+gds: $(FINAL)/final.gds
+
+# Routed picture for the documents
+$(FINAL)/routed.png: $(FINAL)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -no_splash -exit flow/picture.tcl
+
+routed-picture: $(FINAL)/routed.png
+	mkdir -p doc/images
+	cp $< doc/images/routed.png
+
+# Full sign-off
+# Every stage is rebuilt where its inputs changed. The project's own checks of signoff/pending run on the final
+# netlist and DEF even when sign-off fails, and the target fails if either does. Each exit status is kept in a
+# file, because a recipe line that names make runs even under make -n.
+ifndef CHECKS_DIR
+include scripts/checks.mk
+endif
+OWN_CHECKS := check-floorplan equivalence checks
+SIGNOFF_STATUS := build/signoff/full.status
+signoff: final
+	mkdir -p build/signoff
+	signoff run signoff/cdr_seek.toml --out build/signoff/full; echo $$? > $(SIGNOFF_STATUS)
+	$(MAKE) $(OWN_CHECKS) CHECKS_NETLIST=$(FINAL)/final.v CHECKS_DEF=$(FINAL)/final.def; echo $$? >> $(SIGNOFF_STATUS)
+	! grep -qv '^0$$' $(SIGNOFF_STATUS)
 
 # Layout picture
 picture: $(BUILD)/repair/placed.png

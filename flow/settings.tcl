@@ -4,8 +4,8 @@
 set design_top cdr_seek_chip
 
 # Die and pad ring
-# The core side is provisional until RTL freeze, when it is set from the measured cell area at the utilization target.
-set core_side 2000.0
+# The core side was set at RTL freeze from the placed cell and macro area at the utilization target (see the specification).
+set core_side 1905.12
 set utilization_target 56.0
 set seal_ring_offset 70.0
 set bond_pad_size 70.0
@@ -72,3 +72,19 @@ set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 # Placement
 set place_density 0.62
 set setup_target -0.48
+
+# Clock tree and timing repair
+set timing_modes {flow constraints/flow.sdc scan_shift constraints/scan_shift.sdc}
+set cts_cluster_size 8
+set cts_max_skew 0.25
+set setup_margin 0.2
+set hold_margin 0.1
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set detail_layer_min Metal1
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_time_limit 5400
+set route_threads 4
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -169,11 +169,91 @@ test clock muxes put every flip-flop on ``scan_clk`` during shift, but the branc
 trees differ, so shift hold between domains must be repaired after the clock tree, against the
 ``scan_shift`` constraints.
 
-Routing layers
---------------
+Clock tree
+----------
 
-Signals and clocks route on Metal2 to TopMetal1 (Metal1 serves pin access), and TopMetal2 carries
-supplies only.
+The clock tree stage builds one tree for each clock source. The tree of ``clk_core`` reaches every
+register of the core clock, the clock gates of the units, and behind the gate of each memory wrapper
+the macro's A_CLK and A_BIST_CLK pins and the read data register at the macro's pins. ``clk_adc``
+and ``clk_spi`` get trees of their own. ``scan_clk`` is buffered from its pad to the three test
+clock multiplexers, so in scan mode it drives all three trees. The kit's fanout limit of 8 holds on
+clock nets too, so no leaf buffer drives more than 8 clock pins, and the skew is bounded at 0.25 ns.
+
+After the tree the stage reads the constraints again with ``::clock_tree_built`` set to 1 and
+propagated clocks, so that port budgets that count from the mean clock arrival follow the tree.
+Setup and hold are then repaired in four scenes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Constraints
+     - Liberty
+   * - ``flow_slow``
+     - ``constraints/flow.sdc``
+     - slow corner, 1.08 V, 125 C
+   * - ``flow_fast``
+     - ``constraints/flow.sdc``
+     - fast corner, 1.32 V, -40 C (SRAMs at -55 C)
+   * - ``scan_shift_slow``
+     - ``constraints/scan_shift.sdc``
+     - slow corner
+   * - ``scan_shift_fast``
+     - ``constraints/scan_shift.sdc``
+     - fast corner
+
+The flow constraints leave ``scan_en`` and ``test_mode`` free, so they cover the functional and
+BIST paths and the shift paths inside each clock domain. The chains also link flip-flops of
+different domains, and without lockup latches these links depend on the difference between the
+three trees. Only the ``scan_shift`` scenes time them, on the one scan clock, so hold is repaired
+against them as well. Hold is repaired to a margin of 0.1 ns, which also covers the SRAM inputs,
+whose hold requirement in the slow corner's tables reaches 1.38 ns. Delay cells are allowed from
+this stage on, while latches stay barred.
+
+Routing
+-------
+
+Signals and clocks route on Metal2 to TopMetal1, with Metal1 for pin access, and TopMetal2 carries
+supplies only. Global routing keeps back part of each layer's capacity so that detailed routing is
+not crowded on the lower layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacity held back
+   * - Metal2
+     - 65%
+   * - Metal3
+     - 50%
+   * - Metal4, Metal5, TopMetal1
+     - 15%
+
+The floorplan puts each signal port on two TopMetal2 pins, one over its bond pad and one on the
+pad's edge. Before global routing the route stage replaces them by one TopMetal1 pin over the same
+area, because no signal may lie above TopMetal1 and the router takes one pin for each port.
+
+After global routing, setup and hold are repaired again on the routed wire estimates, and antenna
+violations are repaired with sg13g2_antennanp diodes at a 10% margin below the LEF ratios. The
+detailed router cures the remaining antenna violations with metal jumpers. The rows are then filled
+with sg13g2_fill cells only, since the kit's decap cells break rule M1.b. The stage ends with the
+antenna check, the wiring check and the router's DRC count, writes the database, DEF and netlist,
+and then reports timing on extracted parasitics.
+
+GDS, seal ring and fill
+-----------------------
+
+The GDS is streamed from the routed DEF with KLayout, the platform's layer map and technology file,
+and the kit's GDS of the standard cells, pads, bond pad and SRAMs. The LEF files are passed with
+absolute paths, because the technology file names them relative to the DEF, and a DEF read from
+another folder would lose its vias. The stream stops if a placed cell has no layout or if no vias
+arrive.
+
+The kit's ``sealring.py`` then draws the seal ring on the die outline, and the kit's ``filler.py``
+fills Metal1 to Metal5, TopMetal1 and TopMetal2 inside it. Activ and GatPoly fill must not lie over
+a cell, so the kit's Activ and GatPoly fill runs on a sketch that holds only the seal ring and the
+cell outlines, widened by 1.5 um, as keep-outs. The seal ring and all fill are flattened into the
+design's top cell ``cdr_seek_chip``, which stays the only top cell.
 
 Flow stages
 -----------
@@ -212,6 +292,27 @@ views and the previous stage's result in ``build/flow/stamps``, and rewrites it 
    * - ``check-floorplan``
      - ``scripts/check_floorplan.py``
      - printed verdict
+   * - ``cts``
+     - ``flow/cts.tcl``, ``flow/scenes.tcl``
+     - ``cts/cts.odb`` and ``.def``, skew, latency and path reports
+   * - ``route``
+     - ``flow/route.tcl``, ``flow/scenes.tcl``
+     - ``route/route.odb``, ``.def`` and ``.v``, congestion, antenna, DRC and path reports
+   * - ``final``
+     - copies of the routed results, ``scripts/stream_gds.py``, ``scripts/finish_gds.py``
+     - ``final/final.odb``, ``.def``, ``.v`` and ``.gds``
+   * - ``routed-picture``
+     - ``flow/picture.tcl``
+     - ``final/routed.png``, copied to ``doc/images/routed.png``
+   * - ``signoff``
+     - all of the above, then sign-off and the project's own checks
+     - ``build/signoff/full``
+
+``make flow`` stops at placement repair. ``make final`` continues from there, and ``make signoff``
+rebuilds whatever changed and runs ``signoff run signoff/cdr_seek.toml --out build/signoff/full``
+followed by the floorplan check, the equivalence check and the project's own checks. The route
+stage always runs on 8 threads (``route_threads`` in the settings), whatever thread count the make
+call gives.
 
 Floorplan check
 ---------------
