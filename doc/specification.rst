@@ -143,8 +143,40 @@ At 56% utilization, the top of the range, the core is 2.03 / 0.56 = 3.63 mm2, ab
 side. Each side of the die adds the seal-ring offset (70 um), the bond pad (70 um), the pad cell
 (180 um) and a 45 um channel for the core ring, so the die is about 2,635 um square. The east edge
 needs 21 pads of 80 um, 1,680 um of the roughly 2,000 um between its corner cells, so the die is
-core-limited. Until RTL freeze the flow uses a provisional core of about 2,000 um; the outline is
-then set from the measured area at 56%.
+core-limited. Until RTL freeze the flow used a provisional core of 2,000 um.
+
+RTL freeze and the frozen outline
+---------------------------------
+
+The RTL was frozen at commit 2bc8a08, after the first full pass had run every check once. The outline
+was then derived from the placed design of that RTL (placement repair, two lanes), before the clock
+tree and hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - placed standard-cell area
+     - 832,470 um2
+   * - macro area (nine SRAMs)
+     - 1,200,709 um2
+   * - sum
+     - 2,033,179 um2
+   * - core area at 56%
+     - 3,630,677 um2, 1,905.4 um square
+   * - frozen core side
+     - 1,905.12 um (504 rows of 3.78 um, 3,969 sites of 0.48 um), 56.02% utilization
+   * - ring depth on each side
+     - 70 (seal ring) + 70 (bond pad) + 180 (pad cell) + 45 (core ring channel) = 365 um
+   * - die side
+     - 2,635.12 um
+   * - die area
+     - 6,943,857 um2 (6.94 mm2)
+
+The clock tree and hold repair add cells after this point, so the routed utilization lies a little
+above 56%; the run table gives the figure of each run. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test.
 
 The SRAM read sets the tightest budget. A 1,024-word read takes up to 7.39 ns, plus a 5% derate
 (0.37 ns) and 0.3 ns of setup uncertainty, which leaves about 1.5 ns for the wire to the output

@@ -39,3 +39,13 @@ reach the stage that gives the figure.
      - \-
      - 2,037,204 (51% of the provisional core)
      - :doc:`r02_trial_placement`
+   * - r03
+     - working tree after 0984ce6
+     - GDS with seal ring and fill, layout sign-off
+     - -36.38 (sign-off, ``spi_cs_n`` bound); +0.858 between registers
+     - -37.30 (sign-off, func)
+     - +0.059 (sign-off, fast)
+     - none (6 gcell edges 6 tracks over the reduced capacity)
+     - 2 router markers, 0 in sign-off's routing check
+     - 2,072,494 (52% of the provisional core)
+     - :doc:`r03_first_route`
