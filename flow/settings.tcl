@@ -7,6 +7,9 @@ set design_top cdr_seek_chip
 # The core side was set at RTL freeze from the placed cell and macro area at the utilization target (see the specification).
 set core_side 1905.12
 set utilization_target 56.0
+# The outline is derived once, from one placement of the frozen RTL, and later placements of the same
+# RTL differ by a few tenths of a point, so the floorplan check allows this much either side.
+set utilization_tolerance 0.5
 set seal_ring_offset 70.0
 set bond_pad_size 70.0
 set pad_length 180.0

@@ -219,7 +219,9 @@ cell_area = sum(masters[component["master"]]["size"][0] * masters[component["mas
 macro_area = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1] for component in macros.values())
 utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
 target = float(settings["utilization_target"])
-report("utilization", utilization <= target, f"{utilization:.1f}% of the core ({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros), at most {target}%")
+tolerance = float(settings["utilization_tolerance"])
+inside = target - tolerance <= utilization <= target + tolerance
+report("utilization", inside, f"{utilization:.1f}% of the core ({cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros), {target} +- {tolerance}%")
 
 
 # Find macros by instance name
