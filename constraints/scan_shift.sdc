@@ -42,5 +42,7 @@ set_input_delay -clock clk_scan -max 16.0 [get_ports {adc_data[*] adc_iq spi_mos
 set_input_delay -clock clk_scan -min 0.0 [get_ports {adc_data[*] adc_iq spi_mosi spi_cs_n}]
 
 # Functional outputs strobed by the tester
-set_output_delay -clock clk_scan -max 20.0 [get_ports {spi_miso irq bist_done bist_fail}]
+# They carry no scan data, so the tester strobes them at the end of the shift cycle. spi_miso comes from the one
+# falling-edge flip-flop and so has only half the cycle, less than the 20 ns budget of the scan outputs leaves.
+set_output_delay -clock clk_scan -max 0.0 [get_ports {spi_miso irq bist_done bist_fail}]
 set_output_delay -clock clk_scan -min 0.0 [get_ports {spi_miso irq bist_done bist_fail}]

@@ -37,7 +37,7 @@ reach the stage that gives the figure.
      - -0.49
      - \-
      - \-
-     - 2,037,204 (51% of the provisional core)
+     - 836,495 (51.0% of the provisional core with the macros)
      - :doc:`r02_trial_placement`
    * - r03
      - working tree after 0984ce6
@@ -47,5 +47,15 @@ reach the stage that gives the figure.
      - +0.059 (sign-off, fast)
      - none (6 gcell edges 6 tracks over the reduced capacity)
      - 2 router markers, 0 in sign-off's routing check
-     - 2,072,494 (52% of the provisional core)
+     - 871,785 (51.9% of the provisional core with the macros)
      - :doc:`r03_first_route`
+   * - r04
+     - working tree after 6ea892b, flow of 0f040f3
+     - full sign-off on the frozen outline
+     - -36.44 (``spi_cs_n`` bound); +0.986 between registers
+     - -36.44 (func, one endpoint)
+     - +0.053 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC: 23 density windows
+     - 833,969 after placement (56.2% of the frozen core with the macros)
+     - :doc:`r04_first_full_signoff`

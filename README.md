@@ -8,34 +8,37 @@ a layered min-sum LDPC decoder, measures MER and spectrum occupancy, and writes 
 channel, which the host reads over SPI. It is a flat core of standard cells and nine SRAMs inside a
 55-pad ring, clocked at 104.448 MHz.
 
-![Placed chip](doc/images/placed.png)
+![Routed chip](doc/images/routed.png)
 
-The picture shows the placed design of run r02 on the provisional 2,000 um core: the four capture
-banks along the south edge, the LDPC memories in the north-east, the pilot and result RAMs on the
-west edge, and the pad ring.
+The picture shows the routed chip on its frozen 1,905 um core (die 2,635 um square): the four
+capture banks along the south edge, the LDPC memories in the north-east, the pilot and result RAMs
+on the west edge, and the pad ring with bond pads.
 
 ## Status
 
-The RTL, its testbench and the flow through placement are in; the chip is **not signed off**.
-Clock-tree synthesis, routing, the GDS and the full sign-off run have not been run yet, and the
-outline is still the provisional one. The figures below come from commit ff2e18f unless a row says
-otherwise.
+The RTL is frozen at commit 2bc8a08, and the first full pass has run every check of sign-off on
+the routed chip with seal ring and fill, in all three modes at all three corners (run r04). The
+chip is **not signed off**: sign-off fails on the items listed in `signoff/pending`, each with its
+figure and cause. The figures below come from run r04, recorded in `runs/r04_first_full_signoff.rst`.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Beacon search at most 70,000 cycles at four lanes, scaling inversely (lane-cycles at most 280,000) | 133,150 cycles at two lanes, 266,300 lane-cycles | bench `test=workload` |
+| Beacon search at most 70,000 cycles at four lanes, scaling inversely (lane-cycles at most 280,000) | 133,150 cycles at two lanes, 266,300 lane-cycles; 34,858 at eight | bench `test=workload`, `make unit-lanes` |
 | Updated posteriors readable by the next layer within 7 cycles | RTL assertion holds in every decoding run | bench `test=ldpc`, `test=seek`, `test=workload` |
-| Size about 31,000 cells, lanes set nearest to it | 44,875 logic cells at two lanes (the lowest allowed) | r01 |
-| Placed setup slack before the first full pass no worse than -0.48 ns | +1.013 ns | r02 |
-| Six scan chains balanced within one flip-flop | 1,100 to 1,101 flip-flops a chain | r02 |
-| Core utilization 56% at RTL freeze | 51% on the provisional core; outline not frozen | r02 |
-| Setup and hold in every mode at slow and fast corners | not run (no clock tree or routing yet) | open |
-| Static IR drop at most 2% at 1.25 times the peak workload's power | not run | open |
-| Supply current density within 70% of the LEF limit | not run | open |
-| DRC and LVS on the final GDS with seal ring and fill | not run | open |
-| BIST passes every SRAM on the final netlist | passes on the RTL (`test=bist`); netlists not run | open |
+| Size about 31,000 cells, lanes set nearest to it | 44,875 logic cells at two lanes, the lowest allowed | r01 |
+| Core outline from 56% utilization at RTL freeze | 1,905.12 um core, 2,635.12 um die (6.94 mm2); 56.2% after placement | r04 |
+| Setup in every mode at the slow corner | +0.986 ns between registers; one crossing bound (`spi_cs_n`) at -36.44 ns, open | r04 |
+| Hold in every mode at slow and fast | +0.053 ns at the fast corner | r04 |
+| Slew, capacitance and fanout at a 10 pF board load | met, but for the MISO three-state pad at 10.25 pF against its 10 pF tables, open | r04 |
+| Static IR drop at most 2% per rail at 1.25 times the peak workload's power | 0.28% (VDD) and 0.23% (VSS) at 1.0 times, so about 0.35% and 0.29% at 1.25 times | r04 |
+| Supply current density within 70% of the LEF limit at 1.25 times that power | see `signoff/pending` | r04 |
+| DRC and LVS on the final GDS with seal ring and fill | LVS passes; DRC finds only metal density windows in the core (M2Fil.h to M5Fil.h), open | r04 |
+| BIST passes every SRAM and reports each memory | passes on RTL and, through sign-off's gate simulation, on the synthesized and final netlists | r04 |
+| Six scan chains balanced within one flip-flop, shifting at 25 MHz | 1,100 to 1,101 flip-flops a chain; scan shift setup and hold met | r02, r04 |
 
-Open items with their figures are listed in `signoff/pending`.
+Open items with their figures are listed in `signoff/pending`. Everything else that sign-off checks
+passed in r04: the bench, coverage, mutants, gate simulation, equivalence, structure, crossings,
+placement, grid, antennas, routing, clocks, constraints, power, IR drop and LVS.
 
 ## Using the repository
 
@@ -48,9 +51,12 @@ each step), OpenROAD, Yosys, Verilator, KLayout, Python 3 with NumPy, and the IH
 |---|---|
 | `make ci` | the test command: unit benches, vector check, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, and the floorplan check |
 | `make unit-<name>` | one unit's bench (capture, fft, loader, correlator, ldpc, host, infra) |
-| `make flow` | synthesis, floorplan, scan, power grid, placement and repair, with the layout picture and the floorplan check |
+| `make flow` | synthesis, floorplan, scan, power grid, placement and repair, with the placed picture and the floorplan check |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make early` | `signoff run signoff/cdr_seek.toml --early` on the placed DEF |
+| `make unit-lanes` | the top-level bench's workload and beacon runs at two and eight lanes |
+| `make final` | the flow on to the routed chip and its GDS with seal ring and fill |
+| `make signoff` | everything from a clean checkout to the GDS, then the whole sign-off run and the project's own checks (scan shift, four-state reset, IR drop and current density at 1.25 times the workload's power, utilization, clock tree) |
 
 Sign-off is the installed command `signoff`, configured in `signoff/cdr_seek.toml`, which includes
 the specification's locked limits in `signoff/cdr_seek.limits.toml`. Only SIGNOFF PASS counts as
