@@ -39,7 +39,11 @@ Results
    * - lvs
      - pass, 27 of 27
    * - drc
-     - see below
+     - 3 of 7: only the metal density rules M2Fil.h to M5Fil.h fail, see below
+   * - goals
+     - pass: 266,300 lane-cycles against 280,000
+   * - record
+     - error: ``runs/signoff.csv`` has no row yet, since a ``--record`` run repeats the whole run
 
 Timing apart from the ``spi_cs_n`` bound, from sign-off's reports: worst setup slack between
 registers +0.986 ns at the slow corner (``u_fft.phase`` to the twiddle registers), worst setup at an
@@ -49,7 +53,7 @@ pilot RAM).
 DRC
 ---
 
-The kit's front-end deck and five of the six extra-rule decks found nothing. The back-end deck's
+The kit's front-end deck and all six extra-rule decks found nothing. The back-end deck's
 670 markers are all Pad.fR, where the kit's bond pad meets its I/O cell; sign-off notes these and
 does not count them. The density deck found 23 windows of 800 um in the middle of the core where
 Metal2, Metal3, Metal4 or Metal5 with fill covers less than the 25% minimum (rules M2Fil.h to
@@ -66,5 +70,33 @@ Causes and next fixes
   the pad's own 0.25 pF input lies beyond. No three-state pad of the kit reaches further.
 * Density: a fill of Metal2 to Metal5 inside the core that reaches 25% in every window.
 
-The project's own checks of ``make signoff`` ran on the final netlist and DEF after sign-off, and
-their results are in ``signoff/pending``.
+Sign-off's figures: die 6,943,857 um2, core 3,621,400 um2, standard cells 874,460 um2 after the
+clock trees and repair, wire 2,552,000 um, power 46.89 mW in the peak workload's window, 47,379
+synthesized cells.
+
+Own checks
+----------
+
+The copy of the tree that r04 ran in still held the floorplan check without its tolerance, which
+stopped ``make signoff`` after sign-off at 56.2%. The other own checks were then run one by one on
+the same final netlist, DEF and sign-off report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through the six chains of the final netlist
+     - pass
+   * - four-state reset of the final netlist
+     - pass
+   * - clock trees (fanout, insertion delay)
+     - pass
+   * - IR drop at 1.25 times the workload's power
+     - pass, 0.349% on the worse net against 2%
+   * - current density at 1.25 times that power
+     - fail: every matched segment is within 10.4% of 70% of the LEF limit, but 30 VSS segments
+       between TopMetal1 and TopMetal2 on the west side of the core ring match no via of the DEF
+   * - utilization of the final DEF
+     - fail: 57.30% against 56% plus one point, since the clock trees and hold repair add cells
+       after the outline was derived

@@ -30,9 +30,9 @@ figure and cause. The figures below come from run r04, recorded in `runs/r04_fir
 | Setup in every mode at the slow corner | +0.986 ns between registers; one crossing bound (`spi_cs_n`) at -36.44 ns, open | r04 |
 | Hold in every mode at slow and fast | +0.053 ns at the fast corner | r04 |
 | Slew, capacitance and fanout at a 10 pF board load | met, but for the MISO three-state pad at 10.25 pF against its 10 pF tables, open | r04 |
-| Static IR drop at most 2% per rail at 1.25 times the peak workload's power | 0.28% (VDD) and 0.23% (VSS) at 1.0 times, so about 0.35% and 0.29% at 1.25 times | r04 |
-| Supply current density within 70% of the LEF limit at 1.25 times that power | see `signoff/pending` | r04 |
-| DRC and LVS on the final GDS with seal ring and fill | LVS passes; DRC finds only metal density windows in the core (M2Fil.h to M5Fil.h), open | r04 |
+| Static IR drop at most 2% per rail at 1.25 times the peak workload's power | 0.349% on the worse rail at 1.25 times (0.28% on VDD, 0.23% on VSS at 46.89 mW) | r04 |
+| Supply current density within 70% of the LEF limit at 1.25 times that power | every matched segment within 10.4% of that limit; the check fails on 30 unmatched ring vias, open | r04 |
+| DRC and LVS on the final GDS with seal ring and fill | LVS passes; DRC, extra rules included, finds only 23 metal density windows in the core (M2Fil.h to M5Fil.h), open | r04 |
 | BIST passes every SRAM and reports each memory | passes on RTL and, through sign-off's gate simulation, on the synthesized and final netlists | r04 |
 | Six scan chains balanced within one flip-flop, shifting at 25 MHz | 1,100 to 1,101 flip-flops a chain; scan shift setup and hold met | r02, r04 |
 
