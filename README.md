@@ -26,7 +26,7 @@ figure and cause. The figures below come from run r04, recorded in `runs/r04_fir
 | Beacon search at most 70,000 cycles at four lanes, scaling inversely (lane-cycles at most 280,000) | 133,150 cycles at two lanes, 266,300 lane-cycles; 34,858 at eight | bench `test=workload`, `make unit-lanes` |
 | Updated posteriors readable by the next layer within 7 cycles | RTL assertion holds in every decoding run | bench `test=ldpc`, `test=seek`, `test=workload` |
 | Size about 31,000 cells, lanes set nearest to it | 44,875 logic cells at two lanes, the lowest allowed | r01 |
-| Core outline from 56% utilization at RTL freeze | 1,905.12 um core, 2,635.12 um die (6.94 mm2); 56.2% after placement | r04 |
+| Core outline from 56% utilization at RTL freeze | 1,905.12 um core, 2,635.12 um die (6.94 mm2); 56.2% after placement, 57.30% after the clock trees and repair, open | r04 |
 | Setup in every mode at the slow corner | +0.986 ns between registers; one crossing bound (`spi_cs_n`) at -36.44 ns, open | r04 |
 | Hold in every mode at slow and fast | +0.053 ns at the fast corner | r04 |
 | Slew, capacitance and fanout at a 10 pF board load | met, but for the MISO three-state pad at 10.25 pF against its 10 pF tables, open | r04 |
