@@ -82,6 +82,15 @@ A seek runs in this order, under the control of ``cdr_sequencer``.
 #. The pilot RAM is cleared, and the capture front end acquires symbol timing on a ring of 4,096
    samples that spans both capture pairs. If no lock comes within the acquisition limit, the seek
    ends with a result that says no station was found.
+
+   The clear takes 1,024 core cycles, so acquisition starts 8 to 9 sample periods after the seek
+   command ends. A pair whose Q word is captured 1,025 or more core cycles after ``spi_cs_n`` rises
+   at the end of the seek command is taken; a pair whose Q word is captured 1,021 or fewer cycles
+   after it is not, and the first pair taken is sample 0 of the ring. Between those bounds the
+   phase of ``adc_clk`` to ``clk`` decides, as at any synchronizer. The peak index and every other
+   ring index of the capture results count from sample 0, so a host that needs the peak's position
+   in the ADC stream adds the number of pairs that it sent between the end of the command and
+   sample 0.
 #. After lock, the useful samples of each symbol are written into pair 0, pair 1, pair 0 and so on,
    with the cyclic prefix removed and in bit-reversed order.
 #. Each complete symbol is transformed in place and searched for the beacon, until a beacon is found

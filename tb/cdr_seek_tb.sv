@@ -90,6 +90,11 @@ module cdr_seek_tb;
   localparam real SPI_GAP_NS = 200.0;
   localparam real SPI_TAIL_NS = 50.0;
   localparam real LAND_MARGIN_NS = 150.0;
+  localparam real LATE_LAND_NS = 1000.0;
+  // Acquisition start of a seek: a pair whose Q word is taken ACQ_TAKEN_CYCLES or more core cycles after
+  // spi_cs_n rises is acquired, one taken ACQ_DROPPED_CYCLES or fewer cycles after is not.
+  localparam real ACQ_DROPPED_CYCLES = 1021.0;
+  localparam real ACQ_TAKEN_CYCLES = 1025.0;
   localparam logic [11:0] ADC_DECOY_WORD = 12'h7FF;
 
   // pins
@@ -170,6 +175,10 @@ module cdr_seek_tb;
 
   // SPI driver state
   real spi_idle_since_ns;
+  // time from the planned ADC pair's Q launch to the last SCK rising edge of the command that starts a capture
+  real land_margin_ns;
+  // +land_ns sets that time for every seek, to map where the acquisition start moves by a sample
+  real forced_land_ns;
   logic [31:0] spi_words [0:511];
   int miso_faults;
 
@@ -198,6 +207,8 @@ module cdr_seek_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "spi";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    if (!$value$plusargs("land_ns=%f", forced_land_ns)) forced_land_ns = -1.0;
+    land_margin_ns = LAND_MARGIN_NS;
     spi_period_ns = 100.0;
     scan_period_ns = 40.0;
     random_state = seed * 32'h9E37_79B9 + 32'h1234_5677;

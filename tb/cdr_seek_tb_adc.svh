@@ -34,6 +34,13 @@ function automatic real adc_edge_time(input longint edge_index);
   return adc_next_edge_ns + real'(edge_index - adc_edge - 1) * adc_period_ns;
 endfunction
 
+// time of any rising edge, past or future, while the clock runs
+// adc_next_edge_ns moves on at the falling edge, so while adc_clk is high it still holds the current edge,
+// and adc_edge_time comes out one period early.
+function automatic real adc_edge_at(input longint edge_index);
+  return adc_edge_time(edge_index) + (adc_clk ? adc_period_ns : 0.0);
+endfunction
+
 task automatic adc_start(input real first_edge_ns);
   adc_next_edge_ns = first_edge_ns;
   adc_stop_edge = -1;
@@ -79,10 +86,10 @@ task automatic start_capture(input logic [15:0] address, input int count, input 
   if (spi_idle_since_ns + SPI_GAP_NS > earliest_ns)
     earliest_ns = spi_idle_since_ns + SPI_GAP_NS;
   pair = (adc_edge >> 1) + 1;
-  last_edge_ns = adc_edge_time(2 * pair + 1) + LAND_MARGIN_NS;
+  last_edge_ns = adc_edge_time(2 * pair + 1) + land_margin_ns;
   while (last_edge_ns - spi_write_span_ns(count) < earliest_ns) begin
     pair = pair + 1;
-    last_edge_ns = adc_edge_time(2 * pair + 1) + LAND_MARGIN_NS;
+    last_edge_ns = adc_edge_time(2 * pair + 1) + land_margin_ns;
   end
   adc_play(pair, base, length);
   first_pair = pair;

@@ -141,6 +141,8 @@ task automatic run_seek();
   logic [31:0] want;
   logic [31:0] offset;
   int channel;
+  real land_ns;
+  int start_delay;
   watchdog_ns = 2.4e7;
   load_vectors("seek");
   startup();
@@ -151,9 +153,16 @@ task automatic run_seek();
     spi_write(REG_CHANNEL, channel);
     spi_write(REG_RESULT + 16'(channel), 32'h5A5A_5A5A);
     spi_words[0] = command_word(CMD_SEEK, 0, 1'b0, 1'b0, 1'b0);
+    // The last seek's command ends late in its pair, so that its acquisition starts a sample later.
+    land_ns = index == case_count - 1 ? LATE_LAND_NS : LAND_MARGIN_NS;
+    if (forced_land_ns >= 0.0)
+      land_ns = forced_land_ns;
+    land_margin_ns = land_ns;
     start_capture(REG_COMMAND, 1, int'(case_field(index, F_BASE)), int'(case_field(index, F_LENGTH)), first_pair);
-    note($sformatf("seek %0d on channel %0d: %0d samples from ADC pair %0d", index, channel,
-                   case_field(index, F_LENGTH), first_pair));
+    land_margin_ns = LAND_MARGIN_NS;
+    note($sformatf("seek %0d on channel %0d: %0d samples from ADC pair %0d, command planned to end %0.1f ns after its Q launch",
+                   index, channel, case_field(index, F_LENGTH), first_pair, land_ns));
+    acquisition_delay(first_pair, spi_idle_since_ns, start_delay);
     wait_irq(IRQ_CHANNEL, real'(case_field(index, F_LENGTH) + 4096) * 2.0 * adc_period_ns, "seek", done_ns);
     expect_accepted("seek");
     spi_read(REG_RESULT + 16'(channel), data);
@@ -161,9 +170,13 @@ task automatic run_seek();
                    channel, data, data[30], data[29], data[28], data[27], $signed(data[26:19]), data[18:16],
                    data[15:14], data[13:8], data[7:0]));
     offset = case_field(index, F_OFFSET);
-    if (offset[31:16] != 16'h0000 && offset[0])
+    if (offset[31:16] != 16'h0000 && offset[0]) begin
       expect_equal("seek without a beacon in beacon_limit symbols writes the written and locked bits", data,
                    32'hC000_0000);
+      spi_read_frame(REG_CAPTURE_RESULT, 2);
+      note($sformatf("CAPTURE_RESULT 0x%08h CFO 0x%04h", spi_words[0], spi_words[1]));
+      check_acquisition(index, start_delay);
+    end
     else if (offset[31:16] != 16'h0000)
       expect_equal("noise-only seek writes only the written bit", data, 32'h8000_0000);
     else begin
@@ -174,7 +187,7 @@ task automatic run_seek();
                    {27'd0, want[2:0], want[5:4]});
       spi_read(REG_SIC_WORD, data);
       expect_equal("SIC_WORD equals the first 32 information bits sent", data, case_field(index, F_INFO_WORD));
-      check_seek_registers(index);
+      check_seek_registers(index, start_delay);
     end
     if (case_valid(index, V_RESULT)) begin
       spi_read(REG_RESULT + 16'(channel), data);
@@ -183,24 +196,59 @@ task automatic run_seek();
   end
 endtask
 
-task automatic check_seek_registers(input int index);
+// pairs from the planned one to the first that the acquisition takes, by the rule of the specification
+// The rule is given in core cycles from the rise of spi_cs_n that ends the seek command to the adc_clk edge
+// that takes a pair's Q word, the edge after the one that launches it.
+task automatic acquisition_delay(input longint planned_pair, input real command_end_ns, output int delay);
+  real taken_ns;
+  real dropped_ns;
+  real word_ns;
+  taken_ns = command_end_ns + ACQ_TAKEN_CYCLES * period_ns;
+  dropped_ns = command_end_ns + ACQ_DROPPED_CYCLES * period_ns;
+  for (longint pair = planned_pair; pair < planned_pair + 64; pair++) begin
+    word_ns = adc_edge_at(2 * pair + 2);
+    if (word_ns > dropped_ns && word_ns < taken_ns) begin
+      fail($sformatf("pair %0d's Q word is taken %0.1f core cycles after the command, where the rule leaves its acquisition open",
+                     pair, (word_ns - command_end_ns) / period_ns));
+      delay = -1;
+      return;
+    end
+    if (word_ns >= taken_ns) begin
+      note($sformatf("acquisition must start at pair %0d, %0d after the planned one: its Q word is taken %0.1f core cycles after the command, the pair before's %0.1f",
+                     pair, pair - planned_pair, (word_ns - command_end_ns) / period_ns,
+                     (word_ns - 2.0 * adc_period_ns - command_end_ns) / period_ns));
+      delay = int'(pair - planned_pair);
+      return;
+    end
+  end
+  fail("no pair within 64 of the planned one is taken");
+  delay = -1;
+endtask
+
+// The stream starts with noise, and only the peak's ring index moves with the start of acquisition.
+task automatic check_acquisition(input int index, input int start_delay);
   logic [31:0] value;
   int delay;
-  spi_read_frame(REG_CAPTURE_RESULT, 9);
-  note($sformatf("CAPTURE_RESULT 0x%08h CFO 0x%04h BEACON 0x%03h METRIC %0d SPECTRUM 0x%02h LDPC 0x%03h SIC 0x%08h MER 0x%03h",
-                 spi_words[0], spi_words[1], spi_words[2], spi_words[3], spi_words[5], spi_words[6], spi_words[7],
-                 spi_words[8]));
-  // A seek clears the pilot RAM before acquisition starts, so its first sample comes a few pairs after
-  // the planned one. The stream starts with noise, and only the peak's ring index moves with that delay.
   if (case_valid(index, V_CAPTURE)) begin
     value = case_field(index, F_CAPTURE_RESULT);
     delay = (int'(value[11:0]) - int'(spi_words[0][11:0]) + 4096) % 4096;
     note($sformatf("acquisition started %0d samples after the planned pair", delay));
-    expect_true($sformatf("peak index %0d is the model's %0d less a start delay of 0 to 16 samples",
-                          spi_words[0][11:0], value[11:0]), delay <= 16);
+    expect_true($sformatf("peak index %0d is the model's %0d less the acquisition start of %0d samples",
+                          spi_words[0][11:0], value[11:0], start_delay), delay == start_delay);
     expect_equal("CAPTURE_RESULT cp metric against the model", spi_words[0] & 32'hFFFF_0000, value & 32'hFFFF_0000);
     expect_equal("CFO against the model", spi_words[1] & 32'hFFFF, case_field(index, F_CFO));
   end
+  else
+    fail($sformatf("seek case %0d: the vector file has no capture result", index));
+endtask
+
+task automatic check_seek_registers(input int index, input int start_delay);
+  logic [31:0] value;
+  spi_read_frame(REG_CAPTURE_RESULT, 9);
+  note($sformatf("CAPTURE_RESULT 0x%08h CFO 0x%04h BEACON 0x%03h METRIC %0d SPECTRUM 0x%02h LDPC 0x%03h SIC 0x%08h MER 0x%03h",
+                 spi_words[0], spi_words[1], spi_words[2], spi_words[3], spi_words[5], spi_words[6], spi_words[7],
+                 spi_words[8]));
+  check_acquisition(index, start_delay);
   if (case_valid(index, V_BEACON)) begin
     expect_equal("BEACON_RESULT against the model", spi_words[2] & 32'h1FF, case_field(index, F_BEACON_RESULT));
     expect_equal("BEACON_METRIC against the model", spi_words[3] & 32'hFF_FFFF, case_field(index, F_BEACON_METRIC));

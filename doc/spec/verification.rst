@@ -54,10 +54,34 @@ the unit a few cycles later, so the start always falls between the capture edges
 and Q words. That pair carries sample 0 of the vector stream, so the model sees exactly the samples
 that the chip takes. Outside a planned stream the ADC sends zeros.
 
-A seek clears the pilot RAM before it starts acquisition, so its first sample comes some pairs after
-the planned one, and the bench does not know the clear's length to the sample. Its streams begin with
-noise, so the delay moves only the ring index of the CP peak. The bench checks that index as the
-model's less a delay of 0 to 16 samples, prints the delay, and compares every other result exactly.
+A seek clears the pilot RAM before it starts acquisition, so its first sample comes 8 or 9 pairs
+after the planned one. The bench computes that number from the rule in the data flow of a seek: from
+the time at which ``spi_cs_n`` rose and the capture edge of each later Q word, it finds the first pair
+whose Q word is captured 1,025 or more core cycles after the command, and it fails the run if any
+pair's Q word falls between 1,021 and 1,025 cycles, where the rule leaves the outcome open. Its
+streams begin with noise, so the start moves only the ring index of the CP peak. The bench checks
+that index as exactly the model's less the computed number of pairs, and compares every other result
+exactly. The first two seeks plan their commands' last SCK edge 150 ns after the I word's capture
+edge, which gives 8 pairs; the third, which reaches beacon_limit, plans it 1,000 ns after that edge,
+which gives 9, and it checks the peak index, the CP metric and the CFO of its acquisition as well.
+
+The bounds of 1,021 and 1,025 cycles come from a sweep on the RTL: the seek run was repeated with
+``+land_ns`` (the planned time of every seek command's last SCK edge after the I word's capture
+edge) from 0 to 1,200 ns, and the first pair taken was compared with the times of the Q words around
+it. Across the 36 runs that printed those times, the last Q word dropped was captured 1,022.5 core
+cycles after ``spi_cs_n`` rose and the first Q word taken 1,023.8 cycles after it, at the one phase
+of ``adc_clk`` to ``clk`` that the bench gives. The rule's bounds leave at least a cycle on each side
+for other phases, which the sweep did not vary.
+With the design review's fault r2 put back into a copy of the RTL, the seek run took its first pair
+one sample early and failed on the new check, where the earlier bound of 0 to 16 samples let it pass.
+
+The bench plans a timed write from ``adc_edge_time``, which comes out one ADC period early when it is
+called while ``adc_clk`` is high. Such a write then ends 150 ns after the capture edge of a Q word
+instead of an I word. The seek rule is computed from the true edge times (``adc_edge_at``) and the
+true rise of ``spi_cs_n``, so it is not affected. For the other captures the start then falls before
+the capture edge of the planned pair's I word instead of after it, and by the capture unit's start
+rule the planned pair is still the first taken; those runs compare their results with the model
+exactly and pass. The planning itself was left as it is.
 
 To test the ADC-domain reset, the bench stops ``adc_clk`` two edges after it launched the Q word of
 the last pair, so that the pair has been captured, writes CONTROL.adc_reset to 1 and back to 0, and
@@ -229,6 +253,9 @@ pads. Every run starts from the repository's root. The plusargs of each run are:
      - ADC clock period (the capture front end accepts down to 416 ns)
    * - ``+cases=DIR``
      - folder of the vector files, ``tests/cases`` by default
+   * - ``+land_ns=T``
+     - planned time of every seek command's last SCK edge after the I word's capture edge, for the sweep of the
+       acquisition start; the bench's own seeks use 150 and 1,000 ns
 
 Results
 -------
@@ -285,8 +312,8 @@ same results.
 Sign-off reported 32.2 s of RTL simulation for the seven runs, against its limit of 40 s.
 
 The workload run printed ``beacon_search_cycles`` 133,150 and ``correlator_lanes`` 2, so the product
-is 266,300 against the limit of 280,000. The seek started its acquisition 8 samples after the
-planned pair, which is the time taken to clear the pilot RAM.
+is 266,300 against the limit of 280,000. In the bench before the seek rule was added, the seek started its
+acquisition 8 samples after the planned pair.
 
 Each check added for the threshold, reset and MER rules was seen to fail on a faulty design. The
 faults were taken from sign-off's mutant check or made in a copy of the RTL in the build folder.

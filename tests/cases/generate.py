@@ -320,7 +320,8 @@ def make_seek():
     assert chip.seek(samples, settings(case))["result_word"] == expected["result_word"]
     progress("seek without a beacon in the limit: lock at sample %d, result word %08x"
              % (expected["acquisition"]["lock_end"], expected["result_word"]))
-    case.update(offset=NO_OFFSET | 1, result_word=expected["result_word"], valid=flag("result"))
+    case.update(offset=NO_OFFSET | 1, result_word=expected["result_word"], capture_result=expected["capture_result"],
+                cfo=expected["cfo"], valid=flag("result", "capture"))
     vectors.add(samples, **case)
     vectors.write()
 
