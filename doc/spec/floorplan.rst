@@ -260,6 +260,19 @@ a cell, so the kit's Activ and GatPoly fill runs on a sketch that holds only the
 cell outlines, widened by 1.5 um, as keep-outs. The seal ring and all fill are flattened into the
 design's top cell ``cdr_seek_chip``, which stays the only top cell.
 
+The kit's metal fill is a grid of squares that fits only into wide gaps between routes, and it left
+23 windows of 800 um in the routed core below the minimum density of Metal2 to Metal5 (runs r04 and
+r11). So inside the core the kit's metal fill is taken out again and a fill of the project's own
+takes its place on Metal1 to Metal5. It works in tiles of 100 um, in parallel over the flow's thread
+count. In each tile the free area is what lies at least 0.42 um from every shape of the layer
+(MFil.c), 1.0 um from TRANS and clear of the no-fill mark; it is cut into rectangles along the
+layer's routing direction, and each rectangle into shapes of 1 to 5 um a side on a 5 nm grid, 0.42
+um apart. Shapes are then thinned evenly until the tile's metal reaches 40%, a little under the 44%
+to 49% that the kit's fill gives in open areas, since more fill would only add load on the signal
+nets that extraction from the DEF does not see. The SRAMs draw Metal1 to Metal4 themselves, so
+their outlines, widened by 0.42 um, get no fill on those layers; Metal5 fill passes over them. The
+script stops if a fill shape comes nearer than a keep-out to any shape or to an SRAM outline.
+
 Flow stages
 -----------
 
