@@ -69,7 +69,10 @@ First review
        passed: the false sample came after the first ADC reset, which met the flag at 1, and the
        second reset, at flag 0, restarted the capture and overwrote it. The bench now takes the
        first reset at flag 0 and the second at flag 1. The run passes on the design and fails with
-       this patch at "capture across two ADC resets BEACON_METRIC against the model".
+       this patch at "capture across two ADC resets BEACON_METRIC against the model". Since the
+       seek's acquisition start is checked exactly, ``test=seek`` also fails with ``r2.patch``
+       (its first pair comes one sample early), where the former bound of 0 to 16 samples let it
+       pass.
    * - R3
      - An SPI read at 10 MHz cannot bring core data back within half an SCK period.
      - serious
