@@ -129,3 +129,13 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC: the same 23 density windows as r04
      - 854,434 after the ECO stage (56.75% of the frozen core with the macros)
      - :doc:`r11_closing_signoff`
+   * - r12
+     - ea9c6ea, clean clone
+     - release sign-off with ``--release``, every own check, hand-off views
+     - +0.827 (func and bist, slow)
+     - 0.00
+     - +0.049 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean, main deck and density (extra rules not run)
+     - 854,434 after the ECO stage (56.75% of the frozen core with the macros)
+     - :doc:`r12_release_signoff`
