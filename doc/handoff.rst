@@ -6,10 +6,11 @@ standard cells and nine SRAMs runs at 104.448 MHz (9.574 ns) from the ``clk`` pi
 its results over SPI. These notes are for the teams that take the chip on: package and board, test,
 and the next design team.
 
-Every figure below names the run that gave it. Run r10 built and checked the hand-off views on the
-layout of commit c6bea6f, built from a clean clone with the committed flow. The closing sign-off run
-r11 rebuilt the same layout from commit a77666b, with the same final netlist, and ran every check of
-sign-off on it. The views of r10 were not built again from r11.
+Every figure below names the run that gave it. Release 1.0 is commit ea9c6ea: run r12 rebuilt it
+from a clean clone, signed it off on sign-off's release bars (SIGNOFF PASS) and then built and
+checked the hand-off views. Its layout is the one of r10 and r11 (the same final netlist and DEF),
+with the core fill that closed the metal density; r10 built and checked the views first, on the
+layout of commit c6bea6f, and the figures of r10 below still hold for r12 where r12 repeated them.
 
 Views
 -----
@@ -89,13 +90,16 @@ Building and checking the views
    * - ``make handoff-record``
      - copies the manifest of the last build to ``handoff/manifest.txt``
 
-Every view repeated bit for bit in r10, at the pinned four threads and at one thread. The GDS and
+Every view repeated bit for bit in r10, at the pinned four threads and at one thread, and in r12 at
+four threads, where the LEF, netlists, SDC and timing models came out with the same SHA-256 as in
+r10. The GDS and
 sign-off's SPEF are copies, so they repeat only as long as their sources do. The GDS holds the time
 it was streamed, and sign-off's SPEF the time of its extraction, so a new stream or a new sign-off
 run changes their SHA-256 even for the same layout. The manifest therefore also gives a hash of
 each GDS and SPEF with those dates set aside. A second stream of the r10 DEF, before seal ring and
-fill, gave a new SHA-256 and the same hash without dates. Whether the seal ring and fill steps
-repeat was not tried.
+fill, gave a new SHA-256 and the same hash without dates. The seal ring and fill steps repeat as
+well: the final GDS of r12 and one built by the flow of commit b091d84 in another build folder from
+the same DEF, both at four threads, have the same hash without dates.
 
 Using the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -398,16 +402,16 @@ Power and grid
    * - power in the peak workload's window, ``func`` at the slow corner
      - 48.90 mW (internal 35.29, switching 13.55, leakage 0.07); SRAMs 13.14 mW, clock 6.64 mW,
        pads 4.36 mW
-     - r11
+     - r11, r12
    * - the same at 1.25 times, the grid's design point
      - 61.13 mW
-     - r11
+     - r11, r12
    * - static drop at 1.25 times, against 2% of 1.08 V
      - VDD 3.90 mV (0.361%), VSS 3.09 mV (0.286%)
-     - r11
+     - r11, r12
    * - worst supply current density at 1.25 times
      - 38.7% of 70% of the LEF limit (VSS, a Metal1 cell pin)
-     - r11
+     - r11, r12
 
 The core takes its supply through six VDD and six VSS pads, two of each on the north and south
 edges and one of each on the east and west. IOVDD and IOVSS have two pads each. The grid report
@@ -462,12 +466,13 @@ Known limits and open items
    * - Item
      - Figure
      - Run
-   * - metal density below the 25% minimum of rules M2Fil.h to M5Fil.h in windows of the core
-     - 8, 6, 6 and 3 windows of 800 um on Metal2 to Metal5
-     - r04, r11
+   * - the kit's extra DRC rules on the release GDS
+     - not run: sign-off leaves them out of a release of over 10,000 cells; they passed on the
+       r11 GDS, before the core fill
+     - r11, r12
    * - timing models read optimistic on the three ``-ignore_clock_latency`` bounds
      - up to 2.01 ns on ``spi_cs_n`` at the slow corner
-     - r10
+     - r10, r12
    * - the timing models give IOVDD the core voltage in their ``voltage_map``
      - 1.08, 1.20 and 1.32 V where the pads run at 3.0, 3.3 and 3.6 V
      - r10
@@ -475,6 +480,7 @@ Known limits and open items
      - not produced
      - none
 
-In r11 every check of sign-off passed on this layout but for the metal density above and the
-record check, which failed only on a pending row that the run itself made obsolete. Worst setup
-slack is +0.827 ns and worst hold slack +0.049 ns.
+In r12 sign-off passed every check on its release bars, with nothing pending, and every own check
+passed (``runs/r12_release_signoff.rst``). Worst setup slack is +0.827 ns and worst hold slack
++0.049 ns. The metal density of the core, open after r11, closed with the core fill: no window of
+800 um is under the 25% minimum, the worst being 35.2% on Metal2.
