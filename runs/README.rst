@@ -139,3 +139,13 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean, main deck and density (extra rules not run)
      - 854,434 after the ECO stage (56.75% of the frozen core with the macros)
      - :doc:`r12_release_signoff`
+   * - r13
+     - 88d1209, clean clone
+     - full sign-off with ``--record`` of the release layout, every own check
+     - +0.827 (func and bist, slow)
+     - 0.00
+     - +0.049 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean with the extra rules
+     - 854,434 after the ECO stage (56.75% of the frozen core with the macros)
+     - :doc:`r13_record_signoff`

@@ -223,8 +223,11 @@ Not checked or open
 -------------------
 
 * The kit's extra DRC rules: sign-off leaves them out of a release run of over 10,000 cells. They
-  passed on the r11 GDS (the former fill) in r11's sign-off. A run of sign-off's drc check alone
-  without ``--release`` on the r12 GDS, which runs them, is recorded below if it ended before this
-  record was written.
-* The kit's antenna deck was not run on the GDS; sign-off's antenna check passed (1 of 1).
+  passed on the r11 GDS (the former fill) in r11's sign-off, and on the same layout with the core
+  fill in the recording run r13 (``r13_record_signoff.rst``). A run of sign-off's drc check alone on
+  the r12 GDS was started and stopped unfinished in favour of r13.
+* The kit's antenna deck is not part of sign-off's drc check; sign-off's antenna check passed (1
+  of 1). After the run, the kit's deck was run alone on the r12 GDS (``run_drc.py --antenna_only``,
+  as the kit ships it, not the stricter copy that counts a driver joined only by a higher metal):
+  no violation, in 28 minutes.
 * The surviving mutants stay survivors in sign-off's count.
