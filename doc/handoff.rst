@@ -466,10 +466,10 @@ Known limits and open items
    * - Item
      - Figure
      - Run
-   * - the kit's extra DRC rules on the release GDS
-     - not run: sign-off leaves them out of a release of over 10,000 cells; they passed on the
-       r11 GDS, before the core fill
-     - r11, r12
+   * - the kit's extra DRC rules
+     - not run by the release run, which leaves them out at over 10,000 cells; they passed in the
+       recording run r13 of the same layout, with the core fill
+     - r12, r13
    * - timing models read optimistic on the three ``-ignore_clock_latency`` bounds
      - up to 2.01 ns on ``spi_cs_n`` at the slow corner
      - r10, r12

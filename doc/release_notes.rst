@@ -53,8 +53,10 @@ Sign-off and checks
 * Power and grid: 48.90 mW in the peak workload's window, static drop 0.361% at 1.25 times that
   power against 2%, worst supply current density 38.7% of 70% of the LEF limit.
 * Layout: 56.75% utilization of the frozen core; 0 router violations; LVS 26 of 26; DRC with the
-  kit's main deck and density rules clean (worst 800 um window 35.2%, on Metal2). The 670 Pad.fR
-  markers inside the kit's pad and bond pad cells are not counted by sign-off.
+  kit's main deck and density rules clean (worst 800 um window 35.2%, on Metal2), and the kit's
+  extra rules clean in the recording run r13 of the same layout (``runs/r13_record_signoff.rst``),
+  since a release run leaves them out. The 670 Pad.fR markers inside the kit's pad and bond pad
+  cells are not counted by sign-off.
 * Function: seven bench runs on the RTL, 97.0% line and 96.2% branch coverage, the bench on the
   synthesized and final netlists, 26 of 30 and 18 of 20 mutants caught, 19 planted faults caught,
   the final netlist proved equal to the synthesized one and matched to the RTL (336 multiplier
@@ -75,9 +77,9 @@ Changes since the closing run r11
 Known limits
 ------------
 
-* The kit's extra DRC rules are not part of a release run of this size and were not run on the
-  release GDS; they passed on the r11 GDS, which had the kit's fill alone in the core. The kit's
-  antenna deck was not run on the GDS; sign-off's antenna check passed.
+* The kit's extra DRC rules are not part of a release run of this size; they ran and passed in
+  r13, on the same layout rebuilt from a later commit that changes only documents. The kit's
+  antenna deck, run alone on the r12 GDS as the kit ships it, found no violation.
 * The hand-off timing models read up to 2.01 ns optimistic on the three inputs bounded by
   ``set_max_delay -ignore_clock_latency`` (``spi_cs_n``, ``rst_n``, ``scan_in[4]``), and their
   ``voltage_map`` gives IOVDD the core voltage.

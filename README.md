@@ -24,7 +24,11 @@ with an empty pending list, and every own check passed. The hand-off views were 
 from that run, repeated bit for bit and passed their consumer checks. The record is
 `runs/r12_release_signoff.rst`; `doc/release_notes.rst` lists what 1.0 contains. The figures below
 come from r12. The commits after ea9c6ea change only documents, records and the generated reports
-of r12 (grid report, pad list, hand-off manifest).
+of r12 (grid report, pad list, hand-off manifest). Because sign-off refuses `--release` and
+`--record` in one run, r12 compared its figures with the row of `runs/signoff.csv` that r11 wrote;
+run r13, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 88d1209 (documents only after
+ea9c6ea, the same final netlist and DEF), also gave **SIGNOFF PASS**, wrote the same figures, and ran
+the kit's extra DRC rules, which a release run leaves out (`runs/r13_record_signoff.rst`).
 
 The RTL is frozen at commit 2bc8a08, apart from the MISO pad, which moved to the push-pull output
 after the first full sign-off (commit e9091b9). Since the closing run r11 the GDS stage fills the
@@ -42,14 +46,14 @@ acquisition start exactly, as the specification now states it.
 | Slew, capacitance and fanout at a 10 pF board load | met in every mode and corner, MISO on the push-pull pad | r12 |
 | Static IR drop at most 2% per rail at 1.25 times the peak workload's power | 0.361% at 1.25 times (0.289% at 48.90 mW) | r12 |
 | Supply current density within 70% of the LEF limit at 1.25 times that power | worst 38.7% of that limit (a VSS Metal1 cell pin), every segment of both nets matched | r12 |
-| DRC and LVS on the final GDS with seal ring and fill | LVS 26 of 26; DRC: the kit's main deck and density rules pass (worst window 35.2% on Metal2, 25% minimum); the kit's extra rules are not part of a release run at this size | r12 |
+| DRC and LVS on the final GDS with seal ring and fill | LVS 26 of 26; DRC: the kit's main deck, extra rules and density rules pass (worst window 35.2% on Metal2, 25% minimum) | r12, r13 (extra rules) |
 | BIST passes every SRAM and reports each memory | all nine pass on the final netlist, started by test_mode and over SPI | r12 |
 | Six scan chains balanced within one flip-flop, shifting at 25 MHz | 1,100 to 1,101 flip-flops a chain; scan shift through all six passes on the final netlist | r12 |
 
-Closed: every check of sign-off and every own check, on the release bars. Open: nothing on the
-pending list. Not run on the release GDS: the kit's extra DRC rules (sign-off leaves them out of a
-release of over 10,000 cells; they passed on the r11 GDS with the former fill) and the kit's
-antenna deck (sign-off's antenna check passed). Known weaknesses: six mutants survive in sign-off's
+Closed: every check of sign-off and every own check, on the release bars (r12) and in the
+recording run (r13). Open: nothing on the pending list. The kit's extra DRC rules ran in r13, not in
+the release run itself, which leaves them out at over 10,000 cells. The kit's antenna deck, run
+alone on the r12 GDS after the run, found no violation. Known weaknesses: six mutants survive in sign-off's
 count, which runs only the top-level bench (unit benches kill four and proofs cover two, run r05);
 the hand-off timing models are up to 2.01 ns optimistic on three crossing bounds and give IOVDD the
 core voltage (runs r10, r12); the gate-level BIST runs without delays, which static timing in the
