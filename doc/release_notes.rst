@@ -87,6 +87,10 @@ Known limits
   four and proofs cover two (run r05).
 * The gate-level BIST runs without delays; static timing of the bist mode covers them.
 * The bench's RTL simulation takes 36.4 s of sign-off's 40 s budget.
+* The bounds of a seek's acquisition start (1,021 and 1,025 core cycles) were measured on the RTL at
+  the one phase of ``adc_clk`` to ``clk`` that the bench gives, and the bench plans a timed write one
+  ADC period early when it plans it while ``adc_clk`` is high; both are described in the
+  verification section of the specification.
 * No ATPG patterns or fault coverage figures exist for the scan chains.
 * ``spi_miso`` is driven at all times, so a shared host bus needs its own MISO input or a buffer on
   the board.

@@ -57,7 +57,9 @@ alone on the r12 GDS after the run, found no violation. Known weaknesses: six mu
 count, which runs only the top-level bench (unit benches kill four and proofs cover two, run r05);
 the hand-off timing models are up to 2.01 ns optimistic on three crossing bounds and give IOVDD the
 core voltage (runs r10, r12); the gate-level BIST runs without delays, which static timing in the
-bist mode covers; the bench's RTL simulation takes 36.4 of its 40 s (r12); no ATPG patterns exist.
+bist mode covers; the bench's RTL simulation takes 36.4 of its 40 s (r12); the bounds of the seek's
+acquisition start were measured at one phase of `adc_clk` to `clk`, and the bench plans some timed
+writes one ADC period early (documented in the verification section); no ATPG patterns exist.
 
 ## Using the repository
 
