@@ -108,17 +108,24 @@ $(HANDOFF)/sdc/model/%.sdc:
 	$(call handoff_note,$@,$(HANDOFF_MODEL_SDC_COMMAND))
 
 # Timing model of each mode and corner, one session each
-# With several corners in one session, a model takes clock-to-output delays of the slowest.
+# With several corners in one session, a model takes clock-to-output delays of the slowest. The session also lists
+# every input's setup ends, from which scripts/handoff_liberty.py puts back the clock latency that the layout tool
+# takes off arcs under a set_max_delay -ignore_clock_latency, and gives IOVDD the pad supply of the corner.
 define handoff_model
 HANDOFF_MODEL_COMMAND_$(1)_$(2) = HANDOFF_DB=$$(HANDOFF_FINAL)/final.odb HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" \
 	HANDOFF_CORNER=$(2) HANDOFF_SPEF=$$(HANDOFF)/spef/$$(HANDOFF_CELL)_$(2).spef \
-	HANDOFF_SDC=$$(HANDOFF)/sdc/model/$(1).sdc HANDOFF_CELL=$$(HANDOFF_CELL) HANDOFF_LIBERTY=$$@ \
+	HANDOFF_SDC=$$(HANDOFF)/sdc/model/$(1).sdc HANDOFF_CELL=$$(HANDOFF_CELL) \
+	HANDOFF_RAW=$$(HANDOFF)/logs/$(1)_$(2).raw.lib HANDOFF_ENDS=$$(HANDOFF)/logs/$(1)_$(2).ends.txt \
 	$$(HANDOFF_LAYOUT) scripts/handoff_model.tcl
+HANDOFF_LIBERTY_COMMAND_$(1)_$(2) = python3 scripts/handoff_liberty.py --model $$(HANDOFF)/logs/$(1)_$(2).raw.lib \
+	--ends $$(HANDOFF)/logs/$(1)_$(2).ends.txt --io-liberty $$(strip $$(foreach lib,$$(HANDOFF_LIBS_$(2)),$$(if $$(findstring /sg13g2_io_,$$(lib)),$$(lib)))) --output $$@
 $$(HANDOFF)/lib/$$(HANDOFF_CELL)_$(1)_$(2).lib: $$(HANDOFF)/spef/$$(HANDOFF_CELL)_$(2).spef $$(HANDOFF)/sdc/model/$(1).sdc
 	mkdir -p $$(@D) $$(HANDOFF)/logs
 	$$(HANDOFF_MODEL_COMMAND_$(1)_$(2)) > /dev/null 2>&1 || { tail -20 $$(HANDOFF)/logs/$$(notdir $$@).log; exit 1; }
 	grep "worst setup" $$(HANDOFF)/logs/$$(notdir $$@).log
-	$$(call handoff_note,$$@,$$(HANDOFF_MODEL_COMMAND_$(1)_$(2)))
+	$$(HANDOFF_LIBERTY_COMMAND_$(1)_$(2)) > $$(HANDOFF)/logs/$(1)_$(2).liberty.log || { cat $$(HANDOFF)/logs/$(1)_$(2).liberty.log; exit 1; }
+	grep "IOVDD\\|setup arcs," $$(HANDOFF)/logs/$(1)_$(2).liberty.log
+	$$(call handoff_note,$$@,$$(HANDOFF_MODEL_COMMAND_$(1)_$(2)) && $$(HANDOFF_LIBERTY_COMMAND_$(1)_$(2)))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
