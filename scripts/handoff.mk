@@ -1,10 +1,13 @@
 # Hand-off views
 
-HANDOFF := build/handoff
+# Give HANDOFF_FINAL and HANDOFF_PARASITICS to build the views of another layout, and HANDOFF for their folder.
+HANDOFF ?= build/handoff
 HANDOFF_FINAL ?= $(BUILD)/final
 HANDOFF_RUN ?= the closing run
 HANDOFF_SPEF_SOURCE ?= signoff
 HANDOFF_PARASITICS ?= build/signoff/full/parasitics
+HANDOFF_GRID_DOC ?= doc/grid_report.rst
+HANDOFF_PAD_REFERENCE ?= handoff/pad_list.csv
 HANDOFF_CELL := $(DESIGN_TOP)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func scan_shift bist
@@ -33,7 +36,7 @@ HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)" --final $(HANDOFF_FINAL) \
 	--layout "$(LAYOUT)" \
 	--spef-source $(HANDOFF_SPEF_SOURCE) $(if $(filter signoff,$(HANDOFF_SPEF_SOURCE)),--parasitics $(HANDOFF_PARASITICS)) \
-	--threads $(THREADS) --committed-pads handoff/pad_list.csv
+	--threads $(THREADS) --committed-pads $(HANDOFF_PAD_REFERENCE)
 
 .PHONY: handoff handoff-views handoff-repeat handoff-check handoff-check-cases handoff-record
 
@@ -139,7 +142,7 @@ $(HANDOFF_PADS):
 	$(call handoff_note,$(HANDOFF)/pads,$(HANDOFF_PADS_COMMAND))
 
 # Grid report with its drop maps
-HANDOFF_GRID_COMMAND = python3 scripts/handoff_copy_doc.py --doc doc/grid_report.rst --output $(HANDOFF)/grid
+HANDOFF_GRID_COMMAND = python3 scripts/handoff_copy_doc.py --doc $(HANDOFF_GRID_DOC) --output $(HANDOFF)/grid
 $(HANDOFF_GRID):
 	$(HANDOFF_GRID_COMMAND)
 	$(call handoff_note,$(HANDOFF)/grid,$(HANDOFF_GRID_COMMAND))
