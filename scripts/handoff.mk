@@ -154,22 +154,26 @@ handoff-repeat: handoff
 	$(HANDOFF_MANIFEST) --compare $(HANDOFF_REPEAT)/manifest.json
 
 # Read each view as its consumer would
-HANDOFF_CHECK = python3 scripts/handoff_check.py --final $(HANDOFF_FINAL) --cell $(HANDOFF_CELL) --tech-lef $(TECH_LEF) \
-	$(foreach lef,$(CELL_LEFS),--lef $(lef)) --jobs $(HANDOFF_JOBS) \
-	$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) "$(HANDOFF_LIBS_$(corner))")
+HANDOFF_CHECK_COMMON = python3 scripts/handoff_check.py --final $(HANDOFF_FINAL) --cell $(HANDOFF_CELL) --tech-lef $(TECH_LEF) \
+	$(foreach lef,$(CELL_LEFS),--lef $(lef)) --jobs $(HANDOFF_JOBS) --committed-pads $(HANDOFF_PAD_REFERENCE)
+HANDOFF_CHECK = $(HANDOFF_CHECK_COMMON) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) "$(HANDOFF_LIBS_$(corner))")
 handoff-check:
 	$(HANDOFF_CHECK) --folder $(HANDOFF)
 
-# Check the checker on two planted faults
-# The bad case must fail on exactly the moved pin and the grounded supply pin, so its command is inverted.
+# Check the checker on four planted faults
+# The bad case must fail on exactly the moved pin, the grounded supply pin, the optimistic input and the core voltage
+# on IOVDD, so its command is inverted. Only the planted model's mode and corner are timed.
 HANDOFF_BAD := $(HANDOFF)_bad
 handoff-check-cases:
 	python3 scripts/handoff_bad_case.py --folder $(HANDOFF) --output $(HANDOFF_BAD) --cell $(HANDOFF_CELL)
-	! $(HANDOFF_CHECK) --folder $(HANDOFF_BAD) --parts lef,netlists > $(HANDOFF_BAD)/check.log
-	grep -q "^0 passed, 2 failed$$" $(HANDOFF_BAD)/check.log
+	! $(HANDOFF_CHECK_COMMON) --corner slow_1p08V_125C "$(HANDOFF_LIBS_slow_1p08V_125C)" --modes func \
+		--folder $(HANDOFF_BAD) --parts lef,netlists,timing,voltage > $(HANDOFF_BAD)/check.log
+	grep -q "^0 passed, 4 failed$$" $(HANDOFF_BAD)/check.log
 	grep -q "^  LEF: pin spi_miso shapes" $(HANDOFF_BAD)/check.log
 	grep -q "^  netlists: 1 supply pins off their supply nets" $(HANDOFF_BAD)/check.log
-	echo "handoff check cases: the bad case fails on its two faults alone"
+	grep -q "^  timing: func at slow_1p08V_125C, the model reads spi_cs_n optimistic" $(HANDOFF_BAD)/check.log
+	grep -q "^  voltage: $(HANDOFF_CELL)_func_slow_1p08V_125C.lib gives IOVDD 1.08 V" $(HANDOFF_BAD)/check.log
+	echo "handoff check cases: the bad case fails on its four faults alone"
 
 # Keep the manifest of the last build in the repository
 handoff-record:

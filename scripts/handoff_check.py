@@ -8,7 +8,13 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 MODES = ("func", "scan_shift", "bist")
-PORT_LINE = re.compile(r"^(input|output|inout) (\S+) setup (\S+) hold (\S+)$")
+PORT_LINE = re.compile(r"^(input|output|inout) (\S+)(?: clock (\S+))? setup (\S+) hold (\S+)$")
+SUPPLIES = ("IOVDD", "IOVSS", "VDD", "VSS")
+
+# Tolerance of a model against flat timing
+# Ports without a latency-free bound agreed within 0.026 ns in every mode and corner, a difference that comes from the
+# model's tables and from timing the model and the netlist in two tools. Twice that is allowed, which is 0.5% of the
+# core period, and a model that reads more optimistic than this fails.
 TOLERANCE_NS = 0.05
 
 
@@ -129,6 +135,7 @@ def board_wrapper(netlist, cell, output):
     return len(ports)
 
 
+# Read the slack of each port, and of each port and clock
 def read_ports(path):
     ports = {}
     with open(path) as source:
@@ -136,7 +143,7 @@ def read_ports(path):
             match = PORT_LINE.match(line.strip())
             if not match:
                 raise ValueError(f"{path}: unread line {line.strip()}")
-            ports[match.group(2)] = (match.group(3), match.group(4))
+            ports[(match.group(2), match.group(3) or "")] = (match.group(4), match.group(5))
     return ports
 
 
@@ -160,9 +167,9 @@ def port_timing(args, folder, corner, libraries, mode, kind):
 def compare_timing(args, results, report):
     failures = []
     report += ["", "Timing models against flat timing (slack in ns, model minus flat; "
-               f"differences over {TOLERANCE_NS} ns listed)"]
+               f"differences over {TOLERANCE_NS} ns listed, optimistic ones fail)"]
     for corner, _ in args.corner:
-        for mode in MODES:
+        for mode in args.modes:
             flat_name, model_name = f"flat_{mode}_{corner}", f"model_{mode}_{corner}"
             bad = [name for name in (flat_name, model_name) if results[name][0] != 0 or "port slacks written" not in results[name][1]]
             if bad:
@@ -178,30 +185,105 @@ def compare_timing(args, results, report):
                                 f"partially unannotated drivers, expected the {args.board_nets} board nets only")
             flat = read_ports(os.path.join(args.checks, f"{flat_name}.txt"))
             model = read_ports(os.path.join(args.checks, f"{model_name}.txt"))
-            if set(flat) != set(model):
-                failures.append(f"timing: {mode} at {corner}, ports differ: {sorted(set(flat) ^ set(model))}")
+            ports = {port for port, clock in flat if not clock}
+            if ports != {port for port, clock in model if not clock}:
+                failures.append(f"timing: {mode} at {corner}, ports differ: "
+                                f"{sorted(ports ^ {port for port, clock in model if not clock})}")
                 continue
+
+            # Compare each port, then each port against each clock
+            # A check that only flat timing makes is one the model misses, so it counts as optimistic.
             worst = {"setup": 0.0, "hold": 0.0}
             notes = []
+            optimistic = {}
             timed = 0
-            for port in sorted(flat):
+            for key in sorted(set(flat) | set(model)):
+                port, clock = key
+                where = f"{port}{' to ' + clock if clock else ''}"
                 for index, side in enumerate(("setup", "hold")):
-                    a, b = flat[port][index], model[port][index]
+                    a = flat.get(key, ("none", "none"))[index]
+                    b = model.get(key, ("none", "none"))[index]
                     if a == "none" and b == "none":
                         continue
-                    if "none" in (a, b):
-                        failures.append(f"timing: {mode} at {corner}, {port} {side} is timed flat ({a}) or in the model ({b}) alone")
+                    if a == "none" and not clock:
+                        failures.append(f"timing: {mode} at {corner}, {where} {side} is timed in the model ({b}) alone")
+                        continue
+                    if b == "none":
+                        notes.append(f"  {where} {side}: flat {a}, not timed in the model")
+                        optimistic.setdefault(port, []).append(f"{where} {side} not timed in the model")
+                        continue
+                    if a == "none":
+                        notes.append(f"  {where} {side}: model {b}, not timed flat")
                         continue
                     timed += 1
                     difference = float(b) - float(a)
                     if abs(difference) > abs(worst[side]):
                         worst[side] = difference
                     if abs(difference) > TOLERANCE_NS:
-                        notes.append(f"  {port} {side}: flat {a}, model {b} ({difference:+.3f})")
-            report += [f"{mode} at {corner}: {timed} port checks, largest difference setup {worst['setup']:+.3f}, "
+                        notes.append(f"  {where} {side}: flat {a}, model {b} ({difference:+.3f})")
+                    if difference > TOLERANCE_NS:
+                        optimistic.setdefault(port, []).append(f"{where} {side} {difference:+.3f}")
+            for port, found in sorted(optimistic.items()):
+                failures.append(f"timing: {mode} at {corner}, the model reads {port} optimistic beyond {TOLERANCE_NS} ns: "
+                                f"{', '.join(found)}")
+            report += [f"{mode} at {corner}: {timed} port and clock checks, largest difference setup {worst['setup']:+.3f}, "
                        f"hold {worst['hold']:+.3f}; annotation: {annotation.group(1) if annotation else '?'} "
                        f"unannotated drivers (board nets)"] + notes
     return failures
+
+
+# Read the supply voltages of a Liberty file
+def voltage_map(path):
+    with open(path) as source:
+        head = source.read(20000)
+    return {name.upper(): float(value) for name, value in
+            re.findall(r'voltage_map\s*\(\s*"?(\w+)"?\s*,\s*([-\d.]+)\s*\)', head)}
+
+
+# Check each model's supplies against the pad cells' Liberty of its corner
+def check_voltages(args, folder, report):
+    failures = []
+    report += ["", "Supply voltages of the models"]
+    for corner, libraries in args.corner:
+        pads = [path for path in libraries.split() if "/sg13g2_io_" in path]
+        if len(pads) != 1:
+            failures.append(f"voltage: {corner} names {len(pads)} pad Liberty files, expected one")
+            continue
+        kit = voltage_map(pads[0])
+        expected = {"IOVDD": kit.get("IOVDD"), "IOVSS": 0.0, "VDD": kit.get("VDD"), "VSS": 0.0}
+        if None in expected.values():
+            failures.append(f"voltage: {pads[0]} gives no vdd or iovdd")
+            continue
+        for mode in args.modes:
+            path = os.path.join(folder, "lib", f"{args.cell}_{mode}_{corner}.lib")
+            if not os.path.isfile(path):
+                failures.append(f"voltage: {path} is missing")
+                continue
+            found = voltage_map(path)
+            wrong = [f"{name} {found.get(name)} V, the kit {expected[name]} V" for name in SUPPLIES
+                     if found.get(name) is None or abs(found[name] - expected[name]) > 0.001]
+            report += [f"{mode} at {corner}: " + ", ".join(f"{name} {found.get(name)} V" for name in SUPPLIES)]
+            if wrong:
+                failures.append(f"voltage: {os.path.basename(path)} gives {'; '.join(wrong)}")
+    return failures
+
+
+# Compare the pad list with the committed one
+def check_pads(args, folder, report):
+    built = os.path.join(folder, "pads", "pad_list.csv")
+    lists = []
+    for path in (built, args.committed_pads):
+        if not os.path.isfile(path):
+            return [f"pads: {path} is missing"]
+        with open(path) as source:
+            lists.append([line.rstrip("\n") for line in source if not line.startswith("#")])
+    changed = [f"{line}" for line in lists[0] if line not in lists[1]] + \
+              [f"missing {line}" for line in lists[1] if line not in lists[0]]
+    report += ["", "Pad list", f"{built}: {len(lists[0]) - 1} pads against {len(lists[1]) - 1} in {args.committed_pads}, "
+               f"{len(changed)} rows differ"]
+    if lists[0] != lists[1]:
+        return [f"pads: {built} differs from {args.committed_pads}: {changed[:3] or 'the rows are in another order'}"]
+    return []
 
 
 def check_constraints(args, folder, corner, libraries, mode):
@@ -292,9 +374,14 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell LEF, for the supply pins of each master")
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBERTY"))
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--parts", default="lef,gds,timing,sdc,netlists", help="checks to run, by name")
+    parser.add_argument("--modes", default=",".join(MODES), help="modes whose models are timed and read")
+    parser.add_argument("--committed-pads", default="handoff/pad_list.csv")
+    parser.add_argument("--parts", default="lef,gds,timing,voltage,pads,sdc,netlists", help="checks to run, by name")
     args = parser.parse_args()
     args.checks = os.path.join(args.folder, "checks")
+    args.modes = args.modes.split(",")
+    if set(args.modes) - set(MODES):
+        parser.error(f"unknown modes {sorted(set(args.modes) - set(MODES))}")
     os.makedirs(args.checks, exist_ok=True)
     folder = args.folder
     parts = args.parts.split(",")
@@ -321,7 +408,7 @@ def main():
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         if "timing" in parts:
             for corner, libraries in args.corner:
-                for mode in MODES:
+                for mode in args.modes:
                     for kind in ("flat", "model"):
                         jobs.append(pool.submit(port_timing, args, folder, corner, libraries, mode, kind))
         if "sdc" in parts:
@@ -331,6 +418,12 @@ def main():
     if jobs:
         results = {name: (status, text) for name, status, text in (job.result() for job in jobs)}
         failures += compare_timing(args, results, report)
+
+    # Read the models' supplies and compare the pad list
+    if "voltage" in parts:
+        failures += check_voltages(args, folder, report)
+    if "pads" in parts:
+        failures += check_pads(args, folder, report)
 
     # Read each mode's whole constraints
     if sdc_jobs:
