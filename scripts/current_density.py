@@ -462,7 +462,8 @@ def judge(current_path, def_path, tech_lef, lefs, net, scale=1.25, share=0.70, r
         else:
             unmatched.append(f"{layer0} to {layer1} {where}, {current:g} A")
 
-    # Judge each via by its whole current over its cuts
+    # Judge each via by its whole current over its cuts, and keep the worst under the per um2 reading apart
+    by_area = {}
     for number, amperes in via_current.items():
         name, (x, y) = layout["placed"][number]
         via = vias[name]
@@ -475,11 +476,19 @@ def judge(current_path, def_path, tech_lef, lefs, net, scale=1.25, share=0.70, r
         if key not in worst or ratio > worst[key]["ratio"]:
             worst[key] = {"ratio": ratio, "density": density, "size": via["cuts"], "where": f"({x:g}, {y:g})",
                           "owner": name, "milliamps": milliamps, "area_ratio": ratio / via["cut_area"]}
+        area_density = milliamps / (via["cuts"] * via["cut_area"])
+        area_ratio = area_density / (share * limits[via["cut"]])
+        if via["cut"] not in by_area or area_ratio > by_area[via["cut"]]["ratio"]:
+            by_area[via["cut"]] = {"ratio": area_ratio, "density": area_density, "size": via["cuts"],
+                                   "cut_area": via["cut_area"], "where": f"({x:g}, {y:g})", "owner": name,
+                                   "milliamps": milliamps}
     order = {name: index for index, name in enumerate(limits)}
     results = [dict(worst[key], layer=key[0], kind=key[1], limit=share * limits[key[0]])
                for key in sorted(worst, key=lambda key: (order.get(key[0], 0), key[1]))]
+    area_results = [dict(by_area[cut], layer=cut, kind="via", limit=share * limits[cut])
+                    for cut in sorted(by_area, key=lambda cut: order.get(cut, 0))]
     return {"net": net, "segments": segments, "vias": len(via_current), "results": results, "unmatched": unmatched,
-            "scale": scale, "share": share}
+            "area_results": area_results, "scale": scale, "share": share}
 
 
 def main():
