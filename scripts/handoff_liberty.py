@@ -89,7 +89,6 @@ def shift_table(block, change):
 
 
 def constant_table(block, transition, value):
-    match, _ = table_values(block)
     text = re.sub(r"^(\s*)(rise|fall)_constraint", rf"\1{transition}_constraint", block, count=1)
     match, _ = table_values(text)
     return text[:match.start(1)] + NUMBER.sub(lambda found: number(value), match.group(1)) + text[match.end(1):]
@@ -126,7 +125,7 @@ def correct_arcs(text, clocks, ends, internal):
             for table_match, table_brace, table_close in groups(body, r'(rise|fall)_constraint\([^)]*\)\s*\{'):
                 start = body.rfind("\n", 0, table_match.start()) + 1
                 tables[table_match.group(1)] = (start, table_close)
-            changed = dict()
+            changed = {}
             bounded = False
             for transition in ("rise", "fall"):
                 found = ends.get((port, transition, clock, edge), [])
