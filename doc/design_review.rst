@@ -250,3 +250,58 @@ Second review
        fails only at "IRQ_ENABLE not written by a frame that starts before the core reset ends".
        Its four frames across the release of ``rst_n`` still pass. Run ``reset_frame`` of ``make
        unit-host`` fails at the write and the read whose release of ``rst_n`` falls at bit 0.
+
+After release 1.0
+-----------------
+
+Two faults were found in the released RTL by reading it against the interface guide, and each was
+reproduced in simulation of the released RTL. Release 1.1 carries both fixes. Each new run was seen
+to fail on the 1.0 RTL with the 1.1 bench, to pass on the 1.1 RTL, and to fail again on the 1.1 RTL
+with its fix taken out by a deliberate fault patch (``p1_unfixed.patch``, ``p2_unfixed.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 22 16 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - ``test_mode`` rises so that its synchronized edge comes one cycle before a COMMAND write of
+       code 1 or 6 lands. The BIST grant looked only at the registered command start and the
+       command check only at BIST running, so both were accepted and both refused flags cleared.
+       The command reached the sequencer at the edge where BIST's datapath reset asserted, so BIST
+       ran alone and only bist_done was raised. A host waiting for the command's interrupt hangs.
+       Offsets from -3 to +3 cycles fail only at +1.
+     - serious
+     - The register file holds off the BIST grant in the cycle in which it accepts a command, so
+       the command wins and the BIST start is refused with its flags. A refusal now wins over an
+       acceptance in STATUS.refused, so the refused BIST start leaves that flag set as at the
+       other offsets. The interface guide gives the rule at the pins ("Requests that meet").
+     - ``test=meet`` (codes 1 and 6 at offsets -3 to +3, outcome, flags, interrupt and result word
+       at each)
+     - 1.0 RTL: fails at offset +1 for both codes, "code 1 at offset +1: the command ran and only
+       its interrupt is set: read 0x00000004, expected 0x00000001", and passes at the other 12
+       offsets. 1.1 RTL: passes (65 checks). With ``p1_unfixed.patch`` it fails as on 1.0. With only
+       the old priority of STATUS.refused put back, it fails at +1 on "STATUS idle, refused".
+   * - P2
+     - A seek locks, and while it waits in the beacon search, the SIC symbols or the pilot symbols,
+       CONTROL.adc_reset is set and cleared. The capture restarts acquisition and drops its lock,
+       but those states waited only for symbols. STATUS.busy stays 1 with no result word and no
+       interrupt until a datapath reset or ``rst_n``. On a channel that locks again the seek goes
+       on with symbols from before and after the reset.
+     - serious
+     - The sequencer ends the seek when the lock falls in states 3 to 5: it stops the capture,
+       starts nothing new, waits for the steps under way and writes the timeout result with
+       channel_done. The specification and the interface guide ("Loss of lock") state the rule.
+     - ``test=lock_loss`` (lock on the seek frame, ADC reset in the beacon search, silent channel,
+       irq within 34 cycles of the reset write); run ``lock_loss`` of ``make unit-host`` (states 3
+       to 6, silent and relocking channels, with and without a step under way)
+     - 1.0 RTL: ``test=lock_loss`` fails at "irq within 325.5 ns of the reset write" with STATUS
+       0x31 (busy, state 3, not locked) and the result word unchanged, and the unit run hangs
+       until its watchdog. 1.1 RTL: both pass, irq 140 ns after the reset write's last SCK edge at
+       the top level and channel_done 8 cycles after the reset lands in the unit run. With
+       ``p2_unfixed.patch`` the top-level run fails as on 1.0.

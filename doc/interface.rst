@@ -319,8 +319,9 @@ STATUS
 
 STATUS.busy is 1 while the sequencer runs a command. STATUS.locked is the capture front end's lock
 flag. STATUS.refused is set when a command or a BIST start is refused, and cleared by the next
-command or BIST start that is accepted. STATUS.bist_running is 1 while the self-test runs. The
-sequencer state field takes these values:
+command or BIST start that is accepted. When a refusal and an acceptance come in the same cycle,
+the flag is set. STATUS.bist_running is 1 while the self-test runs. The sequencer state field takes
+these values:
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +382,48 @@ If the capture front end drops one of the symbols of steps 4 or 6, because its p
 use, the seek cannot complete. It ends as soon as it sees the next symbol out of order and writes
 the found result. This is not expected with the unit timings of the specification, and it is
 listed so that every outcome is defined.
+
+Loss of lock
+~~~~~~~~~~~~
+
+Once it has locked, the capture front end loses lock only through an ADC reset (CONTROL.adc_reset),
+which restarts its acquisition. If the lock falls while the seek is in state 3, 4 or 5 (beacon
+search, SIC symbols, pilot symbols), the seek ends with the timeout result. The capture front end is
+stopped at once and no further step starts. The seek does not wait for a new lock, so a channel
+that would lock again after the reset ends in the same way as one that stays silent. The host sees
+the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - After a loss of lock in states 3 to 5
+   * - result word
+     - the timeout result (0x8000_0000) in RESULT[CHANNEL], written once
+   * - interrupt
+     - IRQ_STATUS.channel_done, set in the cycle of the result write
+   * - time
+     - the result is written within 16 cycles of the later of two events: the landing of the write
+       that sets CONTROL.adc_reset, and the end of the step that was under way. That step is at
+       most one FFT (with the 63 cycles of accumulation after a pilot FFT), one beacon search, one
+       SIC load (with its 15 cycles) or, in state 5, the decode.
+   * - STATUS
+     - busy, locked and the state field read 0 once the result is written
+   * - result registers
+     - CAPTURE_RESULT and CFO read 0. The others keep the values of the last operations that ended.
+
+In the single cycle in which the lock falls, the seek may also decide to end for a reason of its
+own: the beacon_limit-th search ended without a beacon (locked result), or a symbol came out of
+order (found result). That result is then written instead of the timeout result.
+
+Release 1.1 carries this rule. In release 1.0 the seek keeps waiting for symbols after the lock
+falls, so on a silent channel it never ends, and you must clear it with CONTROL.datapath_reset
+(finding P2 of the design review).
+
+An ADC reset after the last pilot symbol has been taken (states 6 to 8) does not change the result,
+because the seek no longer uses the capture front end. An ADC reset before lock (state 2) restarts
+the acquisition, and the seek ends on lock or at acq_limit x 1,024 cycles, counted from the start of
+the acquisition, as usual.
 
 .. list-table:: Result word
    :header-rows: 1
@@ -521,7 +564,7 @@ The self-test runs March C- on all nine memories at the same time and reports ea
 it with COMMAND bit 8 or with a rising edge of ``test_mode`` (after its synchronizer). A
 ``test_mode`` pin that is high when ``rst_n`` is released counts as a rising edge. The start is
 accepted only while the sequencer is idle, every unit is idle, no SPI access to the result table
-is under way and the self-test is not already running. It is accepted while CONTROL.datapath_reset
+is under way, no command is accepted in the same cycle and the self-test is not already running. It is accepted while CONTROL.datapath_reset
 is 1, because every unit is then idle. A refused start sets BIST_STATUS.refused and STATUS.refused.
 
 While the self-test runs, the datapath is held in reset and commands are refused. Reads of the
@@ -567,6 +610,7 @@ the logic behind it is in reset.
      - the ADC clock domain
      - ADC words are ignored while it is 1. The capture front end takes no false or repeated
        sample and restarts a running acquisition, as its section of the specification describes.
+       A seek that has locked ends with the timeout result, as `Loss of lock`_ describes.
    * - CONTROL.datapath_reset
      - capture front end, FFT, correlator, SIC loader, MER estimator, LDPC decoder and sequencer
      - a running command stops at once without a result word or interrupt, STATUS.busy falls,
@@ -601,8 +645,10 @@ Requests that meet
      - refused, and the running command goes on
    * - a BIST start while an SPI access to the result table is under way
      - refused. The access window is a few cycles per word.
-   * - a ``test_mode`` edge and an accepted COMMAND write in the same cycle
-     - the command starts and the BIST start is refused
+   * - a rising edge of ``test_mode`` and a COMMAND write of codes 1 to 7 that would be accepted
+     - see the text below the table
+   * - an ADC reset while a seek waits for symbols after lock (states 3 to 5)
+     - the seek ends with the timeout result, as `Loss of lock`_ describes
    * - a write to a configuration register while STATUS.busy = 1
      - ignored
    * - an IRQ_STATUS clear and a new event of the same bit in the same cycle
@@ -610,3 +656,29 @@ Requests that meet
    * - a read of a register that changes (STATUS, IRQ_STATUS, BIST_STATUS, the result registers)
      - returns the value in one cycle within the read window given under `SPI port`_. A word is
        never mixed from two cycles.
+
+A COMMAND write and a ``test_mode`` start are decided in one place, in the cycle in which both
+reach the sequencer, and exactly one of them runs. ``test_mode`` passes a two-flop synchronizer,
+and the write passes the request synchronizer and lands one cycle later. Both therefore reach the
+sequencer in the same cycle when ``test_mode`` rises in the same core cycle as the rising SCK
+edge that samples the write's last bit. In that cycle the command wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode`` rises
+     - Outcome
+     - What you see
+   * - in the core cycle of the write's last SCK edge, or later
+     - the command starts and the BIST start is refused
+     - BIST_STATUS.refused and STATUS.refused set, no bist_done, and channel_done (code 1) or
+       command_done (codes 2 to 7) when the command ends
+   * - one core cycle or more before the write's last SCK edge
+     - BIST starts and the command is refused, because BIST runs
+     - STATUS.refused set, BIST_STATUS.refused clear, bist_done when the self-test ends, and no
+       interrupt for the command
+
+Both edges are asynchronous to the core clock, so near the boundary between the two rows either
+outcome can occur, but never both and never neither. Release 1.1 carries this rule. In release 1.0,
+when ``test_mode`` rises in the core cycle of the write's last SCK edge, BIST runs and the command is
+lost without a refusal or an interrupt (finding P1 of the design review).

@@ -103,6 +103,14 @@ A seek runs in this order, under the control of ``cdr_sequencer``.
 #. The correlator decides the spectrum mode and sideband occupancy from the pilot power, capture
    stops, and the result word is written. The interrupt is raised.
 
+Once the capture front end has locked, only an ADC reset can take its lock away, because the reset
+restarts acquisition. The sequencer watches the lock while it waits for symbols (beacon search, SIC
+symbols and pilot symbols). When the lock falls there, it stops the capture front end, starts no
+further step, waits only for the steps already under way and writes the result word of a seek that
+never locked, with its interrupt. It does not wait for a new lock. After the last pilot symbol the
+capture is no longer used, so an ADC reset then leaves the result unchanged. The interface guide
+(:doc:`interface`, "Loss of lock") gives what the host sees and the time it takes.
+
 The signal definitions (frame, pilots, beacon reference, LDPC code, bit order) are the project's
 own, because the broadcast standard's tables are not part of the reference material. The unit
 sections below give each of them exactly, and the reference model in ``model/`` implements them.
@@ -115,7 +123,9 @@ parity(j), the XOR of all its bits, at address j/2, so both operands of every ra
 in different banks. At any time each pair has exactly one owner: capture, FFT, correlator or SIC
 loader. The sequencer hands a pair over only when its owner reports done, so no cycle-level
 arbitration exists on the banks. Memory BIST owns all nine memories while it runs, and is granted
-only when the sequencer is idle and every unit has released its memories.
+only when the sequencer is idle and every unit has released its memories. A command that is
+accepted in the cycle in which a BIST request reaches the sequencer wins, and the BIST request is
+refused, so a command and a ``test_mode`` start that meet never both start.
 
 Memories
 --------

@@ -337,6 +337,11 @@ Commands, resets and restarts
 
 ``locked`` and the results stay valid from lock until the next start or an ADC-domain restart.
 
+Tracking ends only on ``stop`` or on an ADC reset, so ``locked`` falling while the unit tracks marks
+an ADC reset. In a seek the sequencer answers it with ``stop`` within two cycles, so the unit never
+reaches its timeout or a new lock there. ``locked`` falls two to three core cycles after the ADC
+domain enters reset, the depth of the reset's synchronizer.
+
 .. list-table::
    :header-rows: 1
 

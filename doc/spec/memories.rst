@@ -141,7 +141,9 @@ Memory BIST
 
 ``cdr_mbist`` runs March C- on all nine memories in parallel through their BIST ports at the core
 clock. It is started by a one-cycle ``start`` pulse from the sequencer, which grants BIST only
-while it is idle and every unit has released its memories. While BIST runs, ``cdr_seek_core``
+while it is idle, every unit has released its memories and the register file accepts no command
+in the same cycle. The register file folds that last condition into ``result_port_idle``, the same
+input that holds BIST off the result table during an SPI access. While BIST runs, ``cdr_seek_core``
 holds the datapath in reset.
 
 The test walks one address counter over 0 to 1,023. A memory takes part at the addresses that it

@@ -36,7 +36,8 @@ Pins and clocks
    * - ``scan_clk``
      - free-running at 40 ns, with ``scan_mode`` and ``scan_en`` at 0 and ``scan_in`` at 0
    * - ``test_mode``
-     - 0, raised only by the BIST run
+     - 0, raised only by the BIST and meet runs. The meet run raises it in the middle of a core
+       cycle that it counts from a rising edge of ``clk``.
    * - ``irq``, ``bist_done``, ``bist_fail``
      - read by the checks. ``spi_miso`` must read as released (z) whenever ``spi_cs_n`` has been
        high for 20 ns, in every run from the first reset on.
@@ -175,6 +176,22 @@ Runs
        its data is loaded with first and last. Every equalized value saturates, so the MER estimator
        sees no error and MER must read 255 with its valid bit set.
      - R6
+   * - ``test=meet``
+     - COMMAND codes 1 and 6 against a rising edge of ``test_mode``, at offsets -3 to +3 cycles
+       from the synchronized edge to the write's landing. The write's last SCK edge and the
+       ``test_mode`` rise are both placed in the middle of a core cycle, so an offset of +1 is the
+       two in the same cycle at the pins. A seek runs with acq_limit 1 on a silent ADC and a decode
+       with max_iter 1. At each offset exactly one outcome must show once ``irq`` rises: up to +1
+       the command's interrupt alone, BIST_STATUS refused and not running and, for code 1, the
+       timeout result word; from +2 bist_done alone, BIST_STATUS done and not refused, and the
+       result table cleared. STATUS must read idle and refused at every offset.
+     - P1
+   * - ``test=lock_loss``
+     - N = 512. A seek on the frame of ``test=seek`` locks, and while it waits in the beacon
+       search the channel falls silent and CONTROL.adc_reset is set and cleared. ``irq`` must rise
+       within 34 core cycles of the reset write's last SCK edge, with channel_done alone in
+       IRQ_STATUS, STATUS idle and not locked, and the timeout result word.
+     - P2
 
 Figures
 -------
@@ -310,6 +327,16 @@ same results.
      - 5.1 s
 
 Sign-off reported 32.2 s of RTL simulation for the seven runs, against its limit of 40 s.
+
+The meet and lock_loss runs were added in release 1.1, and run r14 of the run table records them.
+Only the beacon search state of the loss of lock is covered at the top level, because a seek that
+reaches the SIC or pilot symbols simulates for 4 to 7 ms and would take the bench past its limit
+of 40 s. Run ``lock_loss`` of the host unit bench (``make unit-host``) covers states 3 to 6 with the
+datapath stand-ins: on a silent and on a relocking channel, each with no step under way and with a
+beacon search, SIC load, decode or spectrum decision under way. It checks one result word, one
+channel_done within 16 cycles of the later of the reset's landing and the end of the units' work,
+no unit start after the reset, the timeout result in states 3 to 5, the complete result in state 6,
+and the capture stopped.
 
 The workload run printed ``beacon_search_cycles`` 133,150 and ``correlator_lanes`` 2, so the product
 is 266,300 against the limit of 280,000. In the bench before the seek rule was added, the seek started its
