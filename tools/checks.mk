@@ -22,6 +22,7 @@ check-reset-x:
 # register word, as sign-off's rtl check does, with the checker's word-level arithmetic in place of random cycles.
 MULTIPLIER_DIR := build/checks/multipliers
 MULTIPLIER_NETLIST ?= $(CHECKS_NETLIST)
+MULTIPLIER_RTL ?= $(RTL_FILES)
 
 .PHONY: check-multipliers
 
@@ -30,4 +31,4 @@ check-multipliers:
 		$(foreach lib,$(EQ_LIBS),--lib $(lib)) $(foreach lib,$(filter-out $(EQ_LIBS),$(SLOW_LIBS)),--pad-lib $(lib)) \
 		--pads tools/eqcheck_pads.v --registers tools/multiplier_proof/registers.txt \
 		$(foreach clock,$(EQ_CLOCKS),--clock $(clock)) --hold scan_en --threads $(THREADS) \
-		--work $(MULTIPLIER_DIR) $(RTL_FILES)
+		--work $(MULTIPLIER_DIR) $(MULTIPLIER_RTL)

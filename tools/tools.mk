@@ -55,12 +55,14 @@ $(eval $(call layout_stage,repair,$(BUILD)/place/place.odb,flow/repair.tcl))
 # Scan outputs are taken off both designs, their pads are tied low in the netlist as in the RTL, and scan_en is held low,
 # because the stitched chains exist only in the netlist. Pads are read from small models in place of their Liberty,
 # which the checker takes as boxes, so that the held scan_en reaches the scan flip-flops.
-EQ_DIR := $(BUILD)/equivalence
+EQ_DIR ?= $(BUILD)/equivalence
 EQ_PASSED := $(EQ_DIR)/passed
-EQ_NETLIST := $(BUILD)/repair/repair.v
+EQ_NETLIST ?= $(BUILD)/repair/repair.v
+EQ_RTL ?= $(RTL_FILES)
+EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_CLOCKS := clk adc_clk spi_sck scan_clk
 EQ_LIBS := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
-STAGE_INPUTS_equivalence := $(RTL_FILES) $(EQ_NETLIST) tools/drop_ports.py tools/eqcheck_pads.v
+STAGE_INPUTS_equivalence := $(EQ_RTL) $(EQ_NETLIST) tools/drop_ports.py tools/eqcheck_pads.v
 STAGE_SETTINGS_equivalence := $(SLOW_LIBS) $(EQ_CLOCKS) $(DESIGN_TOP)
 $(BUILD)/stamps/equivalence.sum: $(EQ_NETLIST)
 $(EQ_NETLIST): $(BUILD)/repair/repair.odb
@@ -69,9 +71,9 @@ $(EQ_PASSED): $(BUILD)/stamps/equivalence.sum
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTHESIS) ref --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out --all-boxes \
-		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref_log.txt 2>&1
+		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_RTL) > $(EQ_DIR)/ref_log.txt 2>&1
 	python3 tools/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
 	cp tools/eqcheck_pads.v $(EQ_DIR)/in/pads.v
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes', 'in/pads.v']"; \
