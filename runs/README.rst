@@ -149,3 +149,13 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean with the extra rules
      - 854,434 after the ECO stage (56.75% of the frozen core with the macros)
      - :doc:`r13_record_signoff`
+   * - r14
+     - 1.0 tree with the release 1.1 patch (048a5f3)
+     - bench runs of release 1.1 on the 1.0 and 1.1 RTL, no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r14_release_1_1_tests`
