@@ -150,7 +150,7 @@ reach the stage that gives the figure.
      - 854,434 after the ECO stage (56.75% of the frozen core with the macros)
      - :doc:`r13_record_signoff`
    * - r14
-     - 1.0 tree with the release 1.1 patch (048a5f3)
+     - 1.0 tree with eco/release_1_1.patch (d4bf9b9)
      - bench runs of release 1.1 on the 1.0 and 1.1 RTL, no layout
      - \-
      - \-

@@ -50,11 +50,11 @@ Results
    * - ``test=meet +seed=8``
      - fail, 65 checks, 7 mismatches, all at offset +1 (codes 1 and 6)
      - pass, 65 checks
-     - ``p1_unfixed.patch``: fail, 7 mismatches, as on 1.0
+     - ``eco/faults/p1_unfixed.patch``: fail, 7 mismatches, as on 1.0
    * - ``test=lock_loss +seed=9``
      - fail, 7 checks, 4 mismatches
      - pass, 7 checks
-     - ``p2_unfixed.patch``: fail, 4 mismatches, as on 1.0
+     - ``eco/faults/p2_unfixed.patch``: fail, 4 mismatches, as on 1.0
    * - host unit run ``lock_loss``
      - fail at its first case (state 3, silent channel), then its watchdog at 20 ms
      - pass, 124 checks
