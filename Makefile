@@ -204,7 +204,7 @@ signoff-1.0: final
 # run on the ECO's netlist and layout against the patched RTL, and the pad list must equal the committed one.
 ECO_SIGNOFF := build/signoff/eco
 ECO_SIGNOFF_STATUS := build/signoff/eco.status
-ECO_OWN_CHECKS := check-floorplan equivalence checks check-multipliers bist-gate check-pad-list-eco
+ECO_OWN_CHECKS := check-floorplan equivalence checks check-multipliers bist-gate check-pad-list-eco check-supply-grid
 ECO_CHECK_SETTINGS := CHECK_FLOORPLAN_DEF=$(ECO_FINAL)/final.def EQ_DIR=$(ECO)/equivalence EQ_NETLIST=$(ECO_FINAL)/final.v \
 	EQ_RTL="$(ECO_RTL)" EQ_HINTS=$(ECO_SYNTH_DIR)/stages CHECKS_NETLIST=$(ECO_FINAL)/final.v CHECKS_DEF=$(ECO_FINAL)/final.def \
 	CHECKS_CTS_DEF=$(ECO_FINAL)/final.def CHECKS_SIGNOFF=$(ECO_SIGNOFF) CHECKS_SIGNOFF_DEF=$(ECO_FINAL)/final.def \
@@ -215,6 +215,17 @@ signoff: $(FINAL)/final.gds $(ECO_FINAL)/final.gds $(ECO)/design.json
 	signoff run signoff/cdr_seek_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF); echo $$? >> $(ECO_SIGNOFF_STATUS)
 	$(MAKE) -k $(ECO_OWN_CHECKS) $(ECO_CHECK_SETTINGS); echo $$? >> $(ECO_SIGNOFF_STATUS)
 	! grep -qv '^0$$' $(ECO_SIGNOFF_STATUS)
+
+# Check that the ECO left the supply grid as released
+# The planted case moves one point of one supply wire and must fail.
+.PHONY: check-supply-grid
+check-supply-grid:
+	python3 scripts/supply_grid_check.py --start $(FINAL)/final.def --final $(ECO_FINAL)/final.def
+	mkdir -p $(ECO)/grid_case
+	awk '/^SPECIALNETS/ {grid = 1} grid && /ROUTED/ && !moved {sub(/\( [0-9]+ /, "( 1 "); moved = 1} {print}' \
+		$(ECO_FINAL)/final.def > $(ECO)/grid_case/moved_wire.def
+	! python3 scripts/supply_grid_check.py --start $(FINAL)/final.def --final $(ECO)/grid_case/moved_wire.def
+	rm $(ECO)/grid_case/moved_wire.def
 
 # Check that the ECO left the pad list as released
 .PHONY: check-pad-list-eco
