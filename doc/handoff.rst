@@ -17,8 +17,10 @@ Views
 
 ``make handoff`` builds every view afresh into ``build/handoff`` from the final layout in
 ``build/flow/final`` and from sign-off's parasitics of the same layout. The views themselves are not
-kept in the repository. ``handoff/manifest.txt`` lists each file with its SHA-256 and the command
-that made it, so that you can rebuild the views and compare.
+kept in the repository. To build the views of another layout, give its final folder and the
+parasitics of its sign-off run (see `Building and checking the views`_). ``handoff/manifest.txt``
+lists each file with its SHA-256 and the command that made it, so that you can rebuild the views
+and compare.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +52,7 @@ that made it, so that you can rebuild the views and compare.
      - ``scripts/handoff_sdc.py --no-driving-cells``
    * - ``lib/cdr_seek_chip_<mode>_<corner>.lib``
      - Liberty timing model of the chip in one mode at one corner
-     - ``write_timing_model``, one session for each file
+     - ``write_timing_model``, one session for each file, finished by ``scripts/handoff_liberty.py``
    * - ``pads/pad_list.csv``, ``pads/pad_list.rst``
      - the 55 pads with their cells, signals, sides and bond pad centres
      - ``scripts/pad_list.py`` on the final DEF
@@ -74,8 +76,7 @@ Building and checking the views
    * - Command
      - What it does
    * - ``make handoff``
-     - builds every view and the manifest; give ``HANDOFF_PARASITICS`` the parasitics folder of the
-       closing sign-off run if it is not ``build/signoff/full/parasitics``
+     - builds every view and the manifest
    * - ``make handoff HANDOFF_SPEF_SOURCE=extract``
      - writes the SPEF from an extraction of the final database with the flow's rules in place of
        sign-off's. That extraction has one nominal model, so every corner gets the same wires.
@@ -83,16 +84,55 @@ Building and checking the views
      - builds the views a second time in ``build/handoff_repeat`` and marks each view in the
        manifest as repeated or not
    * - ``make handoff-check``
-     - reads every view as its consumer would and writes ``build/handoff/checks/summary.txt``
+     - reads every view as its consumer would, compares the pad list with ``handoff/pad_list.csv``
+       and writes ``build/handoff/checks/summary.txt``
    * - ``make handoff-check-cases``
-     - plants a moved pin and a grounded supply pin in copies of the views and shows that the check
-       fails on exactly those two
+     - plants a moved pin, a grounded supply pin, an input arc 0.1 ns optimistic and the core voltage
+       on IOVDD in copies of the views, and shows that the check fails on exactly those four
    * - ``make handoff-record``
      - copies the manifest of the last build to ``handoff/manifest.txt``
 
+The make variables below point the build at another layout. Each has the default shown, so a
+plain ``make handoff`` builds the views of ``build/flow/final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``HANDOFF_FINAL``
+     - ``build/flow/final``
+     - folder that holds ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
+   * - ``HANDOFF_PARASITICS``
+     - ``build/signoff/full/parasitics``
+     - sign-off's SPEF of the same layout, one file for each corner
+   * - ``HANDOFF``
+     - ``build/handoff``
+     - folder of the views; the repeat, bad case and checks go beside and inside it
+   * - ``HANDOFF_PAD_REFERENCE``
+     - ``handoff/pad_list.csv``
+     - pad list that the built one must equal, row for row
+   * - ``HANDOFF_GRID_DOC``
+     - ``doc/grid_report.rst``
+     - grid report copied into the views with its pictures
+   * - ``HANDOFF_RUN``
+     - ``the closing run``
+     - run named in the manifest
+
+Give the same variables to every target of one build, for example::
+
+   make handoff handoff-check handoff-check-cases HANDOFF_FINAL=<final folder> \
+       HANDOFF_PARASITICS=<sign-off folder>/parasitics HANDOFF=<views folder> HANDOFF_RUN=<run>
+
+The check compares the built ``pads/pad_list.csv`` with ``HANDOFF_PAD_REFERENCE`` and ignores only
+the comment line that names the DEF, so a pad list of another layout passes only if every pad,
+cell, signal, side and bond pad centre is unchanged.
+
 Every view repeated bit for bit in r10, at the pinned four threads and at one thread, and in r12 at
 four threads, where the LEF, netlists, SDC and timing models came out with the same SHA-256 as in
-r10. The GDS and
+r10. The timing models of 1.1 differ from those of r10 and r12 by the corrections of `Using the
+timing models`_; in r15 they repeated bit for bit too. The GDS and
 sign-off's SPEF are copies, so they repeat only as long as their sources do. The GDS holds the time
 it was streamed, and sign-off's SPEF the time of its extraction, so a new stream or a new sign-off
 run changes their SHA-256 even for the same layout. The manifest therefore also gives a hash of
@@ -111,35 +151,89 @@ model would count them into every input arc, so you add your own drivers at the 
 
 Time a model with the same mode constraints, including the 5% derates and the clock uncertainty.
 Its clock-to-output arcs carry no derate, and its setup and hold checks hold the chip's internal
-paths. In r10, models timed this way in OpenSTA agreed with flat timing of the netlist and SPEF to
-within 0.026 ns at every port, mode and corner, except for three inputs bounded by a
-``set_max_delay -ignore_clock_latency`` in ``func`` and ``bist``. For those the model adds the
-clock's insertion delay to the budget and reads optimistic:
+paths. The ``func`` and ``bist`` models are identical, because ``test_mode`` reaches only a
+synchronizer and changes no port arc.
+
+Three inputs are bounded by a ``set_max_delay -ignore_clock_latency`` in ``func`` and ``bist``:
+``spi_cs_n`` and ``rst_n`` into their synchronizers, and ``scan_in[4]`` into the falling-edge
+flip-flop of chain 4 in the SPI domain. The layout tool's model writer takes the capture clock's
+insertion delay off every input's setup arc, as a clock pin of the model demands, and so also off
+these arcs, whose bound leaves that delay out. Such a model reads optimistic by the insertion delay
+(up to 2.01 ns in release 1.0). ``scripts/handoff_liberty.py`` therefore shifts each setup arc whose
+ends lie under such a bound by the latency that its worst end lost, from the list of ends that the
+model session writes. It checks first that the writer's arc is the one that this list predicts,
+and fails otherwise. ``rst_n`` also reaches the input of the reset bypass multiplexer, which case
+analysis disables and no clock captures, but which the bound still times (up to 0.15 ns worse than
+its flip-flops). That budget is put on every bound arc of ``rst_n``, so a single clock's arc of
+``rst_n`` can read up to 1.01 ns pessimistic while the port as a whole agrees with flat timing.
+
+The script also sets the ``voltage_map`` of IOVDD to the pad ring's supply in the kit's pad Liberty
+of the corner: 3.0, 3.3 and 3.6 V at the slow, typical and fast corners. VDD keeps the core voltage.
+
+``make handoff-check`` times every port, and every port against every clock, in OpenSTA, with the
+model inside a wrapper and flat from the netlist and SPEF, and fails where a model reads more than
+0.05 ns optimistic. Without such a bound the two agreed within 0.026 ns in r10 and r15, a
+difference that comes from the model's tables and from the layout tool that wrote them, so 0.05 ns
+(about twice that) is allowed. On the 1.0 layout
+the three inputs' setup slack, flat against model, was as follows (``func``, the same in ``bist``):
 
 .. list-table::
    :header-rows: 1
 
    * - Input
-     - Setup slack, flat (ns)
-     - Setup slack, model (ns)
      - Corner
+     - Flat (ns)
+     - Model of release 1.0 (ns)
+     - Corrected model (ns)
    * - ``spi_cs_n``
+     - slow_1p08V_125C
      - 4.187
      - 6.201
-     - slow_1p08V_125C
+     - 4.187
    * - ``scan_in[4]``
+     - slow_1p08V_125C
      - 8.367
      - 10.026
-     - slow_1p08V_125C
+     - 8.367
    * - ``rst_n``
+     - slow_1p08V_125C
      - 7.613
      - 8.999
-     - slow_1p08V_125C
+     - 7.612
+   * - ``spi_cs_n``
+     - typ_1p20V_25C
+     - 6.248
+     - 7.523
+     - 6.248
+   * - ``scan_in[4]``
+     - typ_1p20V_25C
+     - 8.818
+     - 9.852
+     - 8.818
+   * - ``rst_n``
+     - typ_1p20V_25C
+     - 8.352
+     - 9.228
+     - 8.352
+   * - ``spi_cs_n``
+     - fast_1p32V_m40C
+     - 7.414
+     - 8.264
+     - 7.414
+   * - ``scan_in[4]``
+     - fast_1p32V_m40C
+     - 9.108
+     - 9.763
+     - 9.108
+   * - ``rst_n``
+     - fast_1p32V_m40C
+     - 8.800
+     - 9.353
+     - 8.800
 
-Use flat timing for these three bounds. The ``func`` and ``bist`` models are identical, because
-``test_mode`` reaches only a synchronizer and changes no port arc. Each model's ``voltage_map``
-gives IOVDD the core voltage of its corner, where the pads run at 3.0 to 3.6 V, so set IOVDD
-yourself if your tool reads it.
+These figures come from run r15 on the 1.0 layout, with the scripts of release 1.1. The models of
+release 1.0 (r10, r12) fail the check on these three inputs and on IOVDD. Hold is not affected,
+because the constraints false-path hold on all three.
 
 Corners and modes
 -----------------
@@ -470,12 +564,15 @@ Known limits and open items
      - not run by the release run, which leaves them out at over 10,000 cells; they passed in the
        recording run r13 of the same layout, with the core fill
      - r12, r13
-   * - timing models read optimistic on the three ``-ignore_clock_latency`` bounds
-     - up to 2.01 ns on ``spi_cs_n`` at the slow corner
-     - r10, r12
-   * - the timing models give IOVDD the core voltage in their ``voltage_map``
-     - 1.08, 1.20 and 1.32 V where the pads run at 3.0, 3.3 and 3.6 V
-     - r10
+   * - timing models of release 1.0 read optimistic on the three ``-ignore_clock_latency`` bounds
+     - up to 2.01 ns on ``spi_cs_n`` at the slow corner; corrected in 1.1 (r15)
+     - r10, r12, r15
+   * - timing models of release 1.0 give IOVDD the core voltage in their ``voltage_map``
+     - 1.08, 1.20 and 1.32 V where the pads run at 3.0, 3.3 and 3.6 V; corrected in 1.1 (r15)
+     - r10, r15
+   * - a single clock's setup arc of ``rst_n`` in the 1.1 models
+     - up to 1.01 ns pessimistic, as it carries the bypass multiplexer's budget
+     - r15
    * - ATPG patterns and fault coverage
      - not produced
      - none
