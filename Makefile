@@ -173,6 +173,17 @@ eco-picture: $(ECO_FINAL)/routed.png
 	mkdir -p doc/images
 	cp $< doc/images/routed_1_1.png
 
+# Hand-off views and grid report of release 1.1
+# Both read the ECO's layout and the parasitics and drop of its sign-off run, which must have run first.
+.PHONY: handoff-1.1 grid-report-1.1
+ECO_HANDOFF_SETTINGS := HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics
+handoff-1.1:
+	$(MAKE) handoff-repeat handoff-check handoff-check-cases $(ECO_HANDOFF_SETTINGS) HANDOFF_RUN="$(HANDOFF_RUN)"
+
+grid-report-1.1:
+	$(MAKE) grid-report GRID_REPORT_SIGNOFF=$(ECO_SIGNOFF) GRID_REPORT_DEF=$(ECO_FINAL)/final.def \
+		GRID_REPORT_CONFIG=signoff/cdr_seek_eco.toml GRID_REPORT_RUN="$(GRID_REPORT_RUN)"
+
 # Compare the rebuilt release 1.0 layout with the release run
 check-release-1-0: $(FINAL)/final.def $(FINAL)/final.v
 	cd $(FINAL) && sha256sum -c $(CURDIR)/eco/release_1_0.sha256
@@ -204,7 +215,7 @@ signoff-1.0: final
 # run on the ECO's netlist and layout against the patched RTL, and the pad list must equal the committed one.
 ECO_SIGNOFF := build/signoff/eco
 ECO_SIGNOFF_STATUS := build/signoff/eco.status
-ECO_OWN_CHECKS := check-floorplan equivalence checks check-multipliers bist-gate check-pad-list-eco check-supply-grid
+ECO_OWN_CHECKS := check-floorplan equivalence checks check-multipliers bist-gate check-pad-list-eco check-supply-grid eco-unit-host
 ECO_CHECK_SETTINGS := CHECK_FLOORPLAN_DEF=$(ECO_FINAL)/final.def EQ_DIR=$(ECO)/equivalence EQ_NETLIST=$(ECO_FINAL)/final.v \
 	EQ_RTL="$(ECO_RTL)" EQ_HINTS=$(ECO_SYNTH_DIR)/stages CHECKS_NETLIST=$(ECO_FINAL)/final.v CHECKS_DEF=$(ECO_FINAL)/final.def \
 	CHECKS_CTS_DEF=$(ECO_FINAL)/final.def CHECKS_SIGNOFF=$(ECO_SIGNOFF) CHECKS_SIGNOFF_DEF=$(ECO_FINAL)/final.def \
@@ -263,9 +274,13 @@ signoff-quick:
 	signoff run signoff/cdr_seek.toml --only lock,design,bench,coverage,mutants --out build/signoff/quick
 
 # Run the patched bench of release 1.1
-.PHONY: eco-quick
-eco-quick: $(ECO)/design.json
+# The host unit bench of the patched copy runs inside that copy, whose paths it names.
+.PHONY: eco-quick eco-unit-host
+eco-quick: $(ECO)/design.json eco-unit-host
 	signoff run signoff/cdr_seek_eco.toml --only lock,design,bench --out build/signoff/eco_quick
+
+eco-unit-host: $(ECO)/design.json
+	$(MAKE) -C $(ECO_SRC) -f tests/unit/host/unit.mk unit-host
 
 # Regenerated test vectors must equal the committed ones
 .PHONY: check-vectors
