@@ -1,11 +1,12 @@
-r15 (draft): hand-off scripts of release 1.1 on the 1.0 layout
-===============================================================
+r15: hand-off scripts of release 1.1 on the 1.0 layout
+=====================================================
 
-This draft tries the hand-off scripts of release 1.1 on the layout of release 1.0, before the ECO
-layout exists. Every figure below is from the 1.0 layout: the final database, DEF, netlist and GDS
-of r12 (final netlist fd22c397, DEF ccd192c5), with the parasitics of r12's sign-off run. The final
-figures of r15 will come from the ECO layout and its own sign-off parasitics. The scripts ran at
-THREADS=4 in a build folder of their own, into which the layout and the SPEF had been copied.
+This run tries the hand-off scripts of release 1.1 on the layout of release 1.0, before the ECO
+layout existed. Every figure below is from the 1.0 layout: the final database, DEF, netlist and GDS
+of r12 (final netlist fd22c397, DEF ccd192c5), with the parasitics of r12's sign-off run. The views
+of release 1.1 itself are built from the ECO layout, and their figures are in its release record.
+The scripts ran at THREADS=4 in a build folder of their own, into which the layout and the SPEF had
+been copied.
 
 Cause
 -----
