@@ -17,3 +17,21 @@ cdr_seek,setup_slack_ns,0.827162
 cdr_seek,synth_cells,47378
 cdr_seek,timed_endpoints,62425
 cdr_seek,wire_length_um,2.52438e+06
+cdr_seek-eco,beacon_search_lane_cycles,266300
+cdr_seek-eco,bench_beacon_search_cycles,133150
+cdr_seek-eco,bench_correlator_lanes,2
+cdr_seek-eco,bench_peak_end_ns,6.64516e+06
+cdr_seek-eco,bench_peak_start_ns,6.43022e+06
+cdr_seek-eco,cell_area_um2,856863
+cdr_seek-eco,core_area_um2,3.62137e+06
+cdr_seek-eco,die_area_um2,6.94386e+06
+cdr_seek-eco,excepted_endpoints,1736
+cdr_seek-eco,exceptions,25
+cdr_seek-eco,hold_slack_ns,0.048165
+cdr_seek-eco,max_delays_ns,9.574
+cdr_seek-eco,period_ns,9.574
+cdr_seek-eco,power_mw,48.9776
+cdr_seek-eco,setup_slack_ns,0.556882
+cdr_seek-eco,synth_cells,47359
+cdr_seek-eco,timed_endpoints,62425
+cdr_seek-eco,wire_length_um,2.57638e+06
