@@ -165,13 +165,18 @@ $(ECO_FINAL)/final.gds: $(ECO_FINAL)/streamed.gds $(ECO_FINAL)/final.def scripts
 eco-final: $(ECO_FINAL)/final.def
 eco-gds: $(ECO_FINAL)/final.gds
 
-# Mark the ECO cells in the layout picture
-$(ECO_FINAL)/routed.png: $(ECO_FINAL)/final.def scripts/eco_picture.py
+# Layout pictures of release 1.1
+# The second marks in red the cells that the ECO added, on a plain drawing of every placed cell.
+$(ECO_FINAL)/routed.png: $(ECO_FINAL)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -no_splash -exit flow/picture.tcl
+
+$(ECO_FINAL)/eco_cells.png: $(ECO_FINAL)/final.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $< $(foreach lef,$(CELL_LEFS),--lef $(lef)) --mark eco11_ --output $@
 
-eco-picture: $(ECO_FINAL)/routed.png
+eco-picture: $(ECO_FINAL)/routed.png $(ECO_FINAL)/eco_cells.png
 	mkdir -p doc/images
-	cp $< doc/images/routed_1_1.png
+	cp $(ECO_FINAL)/routed.png doc/images/routed_1_1.png
+	cp $(ECO_FINAL)/eco_cells.png doc/images/eco_cells_1_1.png
 
 # Hand-off views and grid report of release 1.1
 # Both read the ECO's layout and the parasitics and drop of its sign-off run, which must have run first.
