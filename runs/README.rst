@@ -159,3 +159,24 @@ reach the stage that gives the figure.
      - \-
      - \-
      - :doc:`r14_release_1_1_tests`
+   * - r15
+     - 1.0 layout with the hand-off scripts of release 1.1 (36df651)
+     - hand-off views and consumer check only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r15_handoff_models`
+   * - r16
+     - d4bf9b9, clean clone
+     - release 1.1: release 1.0 rebuilt, the ECO, full sign-off of the ECO with ``--record``, own
+       checks, hand-off views of release 1.1
+     - +0.557 (func and bist, slow; +0.819 between registers)
+     - 0.00
+     - +0.048 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean with the extra rules
+     - 856,863 (56.82% of the frozen core with the macros)
+     - :doc:`r16_eco_record_signoff`
