@@ -215,6 +215,22 @@ Own checks on the ECO
 The patched host unit bench (``make eco-unit-host``, 9 of 9 runs with ``lock_loss``) and the supply
 grid check were added after d4bf9b9 and ran in the main build, not in this run.
 
+Hand-off views
+--------------
+
+After the run, the hand-off views of release 1.1 were built in the same clone from the ECO's layout
+and the sign-off parasitics, with the scripts of r15 (``make handoff-repeat handoff-check
+handoff-check-cases`` with ``HANDOFF_FINAL=build/eco/final`` and
+``HANDOFF_PARASITICS=build/signoff/eco/parasitics``, which ``make handoff-1.1`` now sets). The grid
+report was regenerated from this run first. All 27 views came out the same bytes in the second build
+(``handoff/manifest.txt``). The consumer check found no failure: no model arc read optimistic by more
+than 0.05 ns, the only differences over 0.05 ns were the single-clock setup arcs of ``rst_n``,
+pessimistic by up to 1.022 ns, and every model gave IOVDD 3.0, 3.3 and 3.6 V at the three corners.
+The pad list equalled ``handoff/pad_list.csv`` in all 55 rows. The planted case failed on its four
+faults alone. A first repeat differed in the grid report's three files only, because the report was
+regenerated while the first build ran; the views were then built again, and that build is the one in
+the manifest.
+
 Not checked
 -----------
 
