@@ -6,18 +6,23 @@ standard cells and nine SRAMs runs at 104.448 MHz (9.574 ns) from the ``clk`` pi
 its results over SPI. These notes are for the teams that take the chip on: package and board, test,
 and the next design team.
 
-Every figure below names the run that gave it. Release 1.0 is commit ea9c6ea: run r12 rebuilt it
-from a clean clone, signed it off on sign-off's release bars (SIGNOFF PASS) and then built and
-checked the hand-off views. Its layout is the one of r10 and r11 (the same final netlist and DEF),
-with the core fill that closed the metal density; r10 built and checked the views first, on the
-layout of commit c6bea6f, and the figures of r10 below still hold for r12 where r12 repeated them.
+Every figure below names the run that gave it. The current release is 1.1, commit 56c2b7f: release
+1.0's routed layout with a functional ECO that fixes faults P1 and P2 of the design review
+(``doc/eco.rst``). Run r16 built its layout from a clean clone, signed it off (SIGNOFF PASS) and then
+built, repeated and checked the hand-off views of release 1.1 with ``make handoff-1.1``; run r17
+signed the same layout off on the release bars. The pads, pins, outline, supply grid and clock tree
+are those of release 1.0, so the package, board and test notes below hold for both releases.
+Release 1.0 is commit ea9c6ea, signed off by run r12; r10 built and checked its views first, and
+figures of r10 and r12 below are release 1.0's where no 1.1 run is named.
 
 Views
 -----
 
-``make handoff`` builds every view afresh into ``build/handoff`` from the final layout in
-``build/flow/final`` and from sign-off's parasitics of the same layout. The views themselves are not
-kept in the repository. To build the views of another layout, give its final folder and the
+``make handoff-1.1 HANDOFF_RUN=rNN`` builds every view of release 1.1 afresh into ``build/handoff``
+from the ECO's final layout in ``build/eco/final`` and from the parasitics of its sign-off run in
+``build/signoff/eco``, builds them a second time to compare, and checks them. ``make handoff`` alone
+builds the views of release 1.0 from ``build/flow/final``. The views themselves are not kept in the
+repository. To build the views of another layout, give its final folder and the
 parasitics of its sign-off run (see `Building and checking the views`_). ``handoff/manifest.txt``
 lists each file with its SHA-256 and the command that made it, so that you can rebuild the views
 and compare.
@@ -75,6 +80,8 @@ Building and checking the views
 
    * - Command
      - What it does
+   * - ``make handoff-1.1``
+     - runs ``handoff-repeat``, ``handoff-check`` and ``handoff-check-cases`` on release 1.1's layout
    * - ``make handoff``
      - builds every view and the manifest
    * - ``make handoff HANDOFF_SPEF_SOURCE=extract``
@@ -234,6 +241,14 @@ the three inputs' setup slack, flat against model, was as follows (``func``, the
 These figures come from run r15 on the 1.0 layout, with the scripts of release 1.1. The models of
 release 1.0 (r10, r12) fail the check on these three inputs and on IOVDD. Hold is not affected,
 because the constraints false-path hold on all three.
+
+On the layout of release 1.1, run r16 built the views, and ``make handoff-check`` found no failure in
+any mode at any corner. No model arc read optimistic by more than 0.05 ns. The only differences over
+0.05 ns were the single-clock setup arcs of ``rst_n``, pessimistic by up to 1.022 ns (``clk_adc``,
+slow corner), as described above. Hold differed by at most 0.027 ns. Every model gave IOVDD 3.0, 3.3
+and 3.6 V and VDD 1.08, 1.20 and 1.32 V at the slow, typical and fast corners, and the built pad list
+equalled ``handoff/pad_list.csv`` in all 55 rows. ``make handoff-check-cases`` failed on its four
+planted faults alone.
 
 Corners and modes
 -----------------
@@ -494,18 +509,18 @@ Power and grid
      - Value
      - Run
    * - power in the peak workload's window, ``func`` at the slow corner
-     - 48.90 mW (internal 35.29, switching 13.55, leakage 0.07); SRAMs 13.14 mW, clock 6.64 mW,
+     - 48.98 mW (internal 35.29, switching 13.62, leakage 0.07); SRAMs 13.14 mW, clock 6.67 mW,
        pads 4.36 mW
-     - r11, r12
+     - r16
    * - the same at 1.25 times, the grid's design point
-     - 61.13 mW
-     - r11, r12
+     - 61.22 mW
+     - r16
    * - static drop at 1.25 times, against 2% of 1.08 V
-     - VDD 3.90 mV (0.361%), VSS 3.09 mV (0.286%)
-     - r11, r12
+     - VDD 3.90 mV (0.362%), VSS 3.09 mV (0.286%)
+     - r16
    * - worst supply current density at 1.25 times
      - 38.7% of 70% of the LEF limit (VSS, a Metal1 cell pin)
-     - r11, r12
+     - r16
 
 The core takes its supply through six VDD and six VSS pads, two of each on the north and south
 edges and one of each on the east and west. IOVDD and IOVSS have two pads each. The grid report
@@ -561,9 +576,9 @@ Known limits and open items
      - Figure
      - Run
    * - the kit's extra DRC rules
-     - not run by the release run, which leaves them out at over 10,000 cells; they passed in the
-       recording run r13 of the same layout, with the core fill
-     - r12, r13
+     - not run by a release run, which leaves them out at over 10,000 cells; they passed in the
+       recording runs r13 (release 1.0) and r16 (release 1.1)
+     - r13, r16
    * - timing models of release 1.0 read optimistic on the three ``-ignore_clock_latency`` bounds
      - up to 2.01 ns on ``spi_cs_n`` at the slow corner; corrected in 1.1 (r15)
      - r10, r12, r15
@@ -571,13 +586,14 @@ Known limits and open items
      - 1.08, 1.20 and 1.32 V where the pads run at 3.0, 3.3 and 3.6 V; corrected in 1.1 (r15)
      - r10, r15
    * - a single clock's setup arc of ``rst_n`` in the 1.1 models
-     - up to 1.01 ns pessimistic, as it carries the bypass multiplexer's budget
-     - r15
+     - up to 1.022 ns pessimistic, as it carries the bypass multiplexer's budget
+     - r15, r16
    * - ATPG patterns and fault coverage
      - not produced
      - none
 
-In r12 sign-off passed every check on its release bars, with nothing pending, and every own check
-passed (``runs/r12_release_signoff.rst``). Worst setup slack is +0.827 ns and worst hold slack
-+0.049 ns. The metal density of the core, open after r11, closed with the core fill: no window of
+For release 1.1, sign-off passed every check in r16 (``runs/r16_eco_record_signoff.rst``) and on its
+release bars in r17 (``runs/r17_release_signoff_1_1.rst``). Worst setup slack is +0.557 ns (the
+``bist_fail`` output) and worst hold slack +0.048 ns. For release 1.0, r12 passed every check on its
+release bars, with worst setup slack +0.827 ns and worst hold slack +0.049 ns. The metal density of the core, open after r11, closed with the core fill: no window of
 800 um is under the 25% minimum, the worst being 35.2% on Metal2.

@@ -1,5 +1,101 @@
-Release notes, version 1.0
-==========================
+Release notes
+=============
+
+Version 1.1
+-----------
+
+Version 1.1 of the CDR seek chip is commit 56c2b7f. It is release 1.0's routed layout with a
+functional ECO that fixes two faults a host sees in release 1.0, P1 and P2 of the design review.
+Run r17 rebuilt it from a clean clone of that commit with an empty build folder
+(``make signoff SIGNOFF_FLAGS=--release``) and gave SIGNOFF PASS on sign-off's release bars for
+``signoff/cdr_seek_eco.toml``, with nothing on the pending list and every own check passing; the record
+is ``runs/r17_release_signoff_1_1.rst``. The recording run r16 (``runs/r16_eco_record_signoff.rst``)
+gave the figures below unless another run is named.
+
+Fixes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault of release 1.0
+     - Behaviour in release 1.1
+     - Test
+   * - P1: a COMMAND write of code 1 or 6 that lands one cycle after a synchronized ``test_mode`` edge
+       is accepted and then lost, and only bist_done is raised
+     - the command runs and the BIST start is refused with its flags, as "Requests that meet" in the
+       interface guide states
+     - ``test=meet``: offsets -3 to +3 cycles for both codes, one outcome and its interrupt at each
+   * - P2: a seek hangs after an ADC reset once the capture has locked
+     - a loss of lock in the beacon search, SIC or pilot state ends the seek with the timeout result
+       and channel_done within 16 cycles of the later of the reset write and the step under way, as
+       "Loss of lock" in the interface guide states
+     - ``test=lock_loss`` (beacon search, silent channel) and the host unit run ``lock_loss`` (states
+       3 to 6, silent and relocking channels)
+
+Both runs fail on the 1.0 RTL and pass on 1.1 (run r14), and the fault patches that take each fix
+out of the 1.1 RTL are caught by sign-off's fault check.
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO added 886 cells (873 from the patch's 37 changed cones and 13 buffers of the timing repair),
+removed 597 released gates that then drove nothing, moved no released cell and rerouted 2,510 nets.
+No flip-flop was added, so the six scan chains and the clock tree are unchanged. Pins, pin order,
+outline, clock tree and supply grid are unchanged. ``doc/eco.rst`` describes how the ECO is built and
+``doc/images/eco_cells_1_1.png`` marks its cells.
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+* Timing: worst setup slack +0.557 ns (the ``bist_fail`` output, func and bist, slow corner; +0.819 ns
+  between registers), worst hold slack +0.048 ns (fast corner), in all three modes at three corners;
+  slew, capacitance and fanout met at a 10 pF board load.
+* Power and grid: 48.98 mW in the peak workload's window, static drop 0.362% at 1.25 times that power
+  against 2%, worst supply current density 38.7% of 70% of the LEF limit; the worst via is 2.4% of
+  that share read per cut and 67.3% read per um2 of cut (``doc/grid_report.rst``).
+* Layout: 56.82% utilization of the frozen core; 0 router violations; LVS 26 of 26; DRC with the
+  kit's main deck, extra rules and density rules clean in r16.
+* Function: nine bench runs on the patched RTL (31.07 s of 40), 97.03% line and 96.24% branch
+  coverage, the bench on the synthesized and final netlists, 26 of 30 and 18 of 20 mutants caught, 20
+  planted faults caught, the final netlist proved equal to the patched RTL synthesized afresh and
+  matched to the patched RTL.
+* Own checks on the ECO: release 1.0's rebuilt netlist and DEF equal to release run r12, equivalence
+  with the patched RTL, scan shift, four-state reset, IR drop and current density, utilization, clock
+  trees, the multiplier proof, gate-level BIST of each memory, the pad list unchanged, the supply grid
+  unchanged, and the patched host unit bench.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-1.1`` builds the views of release 1.1 from the ECO's layout and sign-off run. The
+Liberty timing models now put back the clock latency that the model writer takes off arcs under a
+latency-free bound, so they agree with flat timing within 0.001 ns on ``spi_cs_n``, ``rst_n`` and
+``scan_in[4]``, where release 1.0's read up to 2.01 ns optimistic. Their ``voltage_map`` gives IOVDD
+3.0, 3.3 and 3.6 V at the three corners. The consumer check fails on a model that reads more than
+0.05 ns optimistic and on a wrong IOVDD, and was seen to fail on a planted case (runs r15, r16).
+``handoff/manifest.txt`` lists the views of release 1.1.
+
+Known limits
+~~~~~~~~~~~~
+
+* The top-level bench covers a loss of lock only in the beacon search on a silent channel. The SIC
+  and pilot states and a relocking channel are covered by the host unit bench, which stands in for the
+  datapath.
+* The cone stage's solver left 72 multiplier endpoints undecided, which were kept as released; the
+  equivalence checks of the final netlist prove them.
+* Six mutants survive in sign-off's count, the same as in release 1.0. No mutant of the draw fell on
+  the changed lines of the register file, which the P1 fault patch covers.
+* The floorplan check reads release 1.0's placed DEF, because it traces scan chains through a placed
+  DEF and stops at the hold buffers of a routed one.
+* The kit's extra DRC rules ran in the recording run r16, not in the release run, which leaves them out
+  at this size.
+* The gate-level BIST runs without delays, the seek-start bounds were measured at one phase of
+  ``adc_clk`` to ``clk``, no ATPG patterns exist, and ``spi_miso`` is driven at all times, as in
+  release 1.0.
+
+Version 1.0
+-----------
 
 Version 1.0 of the CDR seek chip is commit ea9c6ea. Run r12 rebuilt it from a clean clone of that
 commit with an empty build folder (``make signoff SIGNOFF_FLAGS=--release``) and gave SIGNOFF PASS
@@ -8,7 +104,7 @@ record is ``runs/r12_release_signoff.rst``. Every figure below comes from r12 un
 another run.
 
 What the chip is
-----------------
+~~~~~~~~~~~~~~~~
 
 A background-seek and quality-monitor companion of a car radio's CDR receiver, in IHP SG13G2: a flat
 core of 47,378 synthesized cells (53,731 placed) and nine SRAMs inside a 55-pad ring on a
@@ -21,7 +117,7 @@ of 1,100 to 1,101 flip-flops and a memory BIST that reports each of the nine mem
 tester.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +141,7 @@ Deliverables
      - ``doc/design_review.rst``
 
 Sign-off and checks
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 * Timing: worst setup slack +0.827 ns (func and bist, slow corner), worst hold slack +0.049 ns
   (fast corner), in all three modes at three corners; slew, capacitance and fanout met at a 10 pF
@@ -66,7 +162,7 @@ Sign-off and checks
   each memory started by test_mode and over SPI, and the pad list against the interface guide.
 
 Changes since the closing run r11
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The GDS stage fills Metal1 to Metal5 inside the routed core in place of the kit's squares, which
   left 23 windows under the minimum density; no window is under it now (commit b091d84).
@@ -75,7 +171,7 @@ Changes since the closing run r11
 * The hand-off views, the grid report and the pad list were rebuilt from r12.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The kit's extra DRC rules are not part of a release run of this size; they ran and passed in
   r13, on the same layout rebuilt from a later commit that changes only documents. The kit's

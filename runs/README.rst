@@ -180,3 +180,13 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean with the extra rules
      - 856,863 (56.82% of the frozen core with the macros)
      - :doc:`r16_eco_record_signoff`
+   * - r17
+     - 56c2b7f, clean clone
+     - release sign-off of version 1.1 (``--release``), every own check
+     - +0.557 (func and bist, slow; +0.819 between registers)
+     - 0.00
+     - +0.048 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean (main deck and density)
+     - 856,863 (56.82% of the frozen core with the macros)
+     - :doc:`r17_release_signoff_1_1`
