@@ -29,8 +29,11 @@ database to the GDS, sign-off of `signoff/cdr_seek_eco.toml` on its release bars
 own checks on the ECO's netlist and layout. The record is `runs/r17_release_signoff_1_1.rst`. Run r16,
 `make signoff SIGNOFF_FLAGS=--record` from a clean clone of d4bf9b9 (the same ECO netlist and DEF),
 wrote the ECO's figures and ran the kit's extra DRC rules, which a release run leaves out
-(`runs/r16_eco_record_signoff.rst`). The commits after 56c2b7f change documents, records, the
-pictures' make rule and the hand-off manifest only. `doc/release_notes.rst` lists what 1.1 contains
+(`runs/r16_eco_record_signoff.rst`). The recording run and the release run were thus made from two
+commits, whose differences lie in the own checks' make rules and documents, not in any stage that
+builds the layout. The commits after 56c2b7f change documents, records, the hand-off manifest, the
+pictures' make rule and the CI script's package list only. The figures in this README come from r16
+and r17. `doc/release_notes.rst` lists what 1.1 contains
 and `doc/eco.rst` how it is built.
 
 Release 1.1 fixes two faults that a host sees in release 1.0, found after its release (design review,
@@ -79,9 +82,8 @@ floorplan check reads release 1.0's placed DEF, since it cannot trace chains thr
 
 You need the tools of this machine's image: the sign-off command `signoff`, the team's synthesis,
 layout, simulation and equivalence tools (see `tools/README.rst` for versions and which tool runs
-each step), OpenROAD, Yosys, SymbiYosys, Verilator, Icarus Verilog, KLayout, the Z3 solver (4.13 here, for the ECO's
-cone stage), `patch`, Python 3 with NumPy,
-and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` is where every result goes; make it a link to a
+each step), OpenROAD, Yosys, SymbiYosys, Verilator, Icarus Verilog, KLayout, the Z3 solver (4.13 here, for the
+ECO's cone stage), `patch`, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` is where every result goes; make it a link to a
 scratch folder if you like.
 
 | Command | What it does |
