@@ -45,8 +45,10 @@ content of its inputs changes, and its results lie in ``build/eco``.
 Sign-off reads ``signoff/cdr_seek_eco.toml``. It takes the same locked limits as release 1.0, its
 bench is the patched one, ``equiv`` compares the ECO's netlist with the patched RTL synthesized afresh,
 and ``rtl`` compares it with the patched RTL. Its ``[frozen]`` table compares the layout with release
-1.0's final DEF and keeps pins, pin order, outline and clock tree. Its goals bound the patch's size,
-set from the first cone report before any sign-off run of the ECO.
+1.0's final DEF and keeps pins, pin order, outline and clock tree. Its goals bound the patch's size.
+They were derived from the first cone report and set before the first full sign-off run of the ECO.
+A partial run of the ``frozen`` check on that first build had already counted the cells and nets, so
+the bounds were not set blind to them.
 
 Finding the changed cones
 -------------------------

@@ -56,7 +56,8 @@ nine checkers' ``fail_flag``, which take the BIST grant. No flip-flop was added 
    * - sign-off's ``frozen``
      - pins, pin order, outline and clock tree unchanged; cells_added 886, cells_removed 597,
        cells_resized 0, cells_moved 0, nets_rerouted 2,510
-   * - goals, set before the run from the cone report
+   * - goals, derived from the cone report before this run (a partial ``frozen`` run on the first
+       build had already counted the cells and nets)
      - cells_added 886 of at most 960, cells_removed 597 of at most 597, cells_moved 0 of 0,
        nets_rerouted 2,510 of at most 3,300
 
