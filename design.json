@@ -86,7 +86,9 @@
    "+test=spi +seed=4",
    "+test=beacon +seed=5",
    "+test=seek +seed=6",
-   "+test=ldpc +seed=7"
+   "+test=ldpc +seed=7",
+   "+test=meet +seed=8",
+   "+test=lock_loss +seed=9"
   ]
  },
  "spec": "doc/specification.rst",

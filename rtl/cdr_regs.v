@@ -214,7 +214,6 @@ module cdr_regs #(
   assign result_mem_addr = result_write ? result_address : access_address[7:0];
   assign result_mem_wdata = result_write ? result_data : access_data;
   assign result_clock_enable = result_mem_en;
-  assign result_port_idle = !(access_pending && access_result) && (result_read_stage == 2'b00);
 
   // Select the register read value
   always @(*) begin
@@ -339,6 +338,11 @@ module cdr_regs #(
   wire command_accepted = step_write && command_allowed;
   wire command_refused = step_write && !command_allowed;
 
+  // Keep BIST off the result port and off the cycle in which a command is accepted. The sequencer
+  // grants BIST only while this is high, so a command wins a test_mode start that reaches it in the
+  // same cycle.
+  assign result_port_idle = !(access_pending && access_result) && (result_read_stage == 2'b00) && !command_accepted;
+
   // Delay test_mode and datapath_reset by one cycle. The registered datapath reset lags CONTROL by
   // a cycle, so commands stay refused for that cycle.
   always @(posedge clk or negedge rst_n) begin
@@ -374,14 +378,15 @@ module cdr_regs #(
     end
   end
 
-  // Record refusals until the next accepted command or BIST start
+  // Record refusals until the next accepted command or BIST start. A refusal wins over an acceptance in
+  // the same cycle, so a BIST start refused in favour of a command leaves the flag set.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_refused <= 1'b0;
-    end else if (command_accepted || bist_start) begin
-      status_refused <= 1'b0;
     end else if (command_refused || bist_refused) begin
       status_refused <= 1'b1;
+    end else if (command_accepted || bist_start) begin
+      status_refused <= 1'b0;
     end
   end
 

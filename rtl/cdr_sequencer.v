@@ -622,6 +622,15 @@ module cdr_sequencer #(
           state <= STATE_IDLE;
         end
       endcase
+
+      // End the seek when the capture loses lock while symbols are awaited. An ADC reset restarts the
+      // capture's acquisition and clears its lock. result_level is still at the timeout level here,
+      // unless the seek ends for a reason of its own in the same cycle.
+      if (seek_symbols && !capture_locked) begin
+        state <= STATE_STOP;
+        capture_stopping <= 1'b1;
+        launch_stop <= 1'b1;
+      end
     end
   end
 

@@ -206,3 +206,12 @@ fails = "bench:run/test=spi,seed=4"
 [[fault]]
 patch = "tests/review/m2.patch"
 fails = "crossings:reset/rst_n"
+
+# release 1.1 fixes, each removed in a copy
+[[fault]]
+patch = "tests/review/p1.patch"
+fails = "bench:run/test=meet,seed=8"
+
+[[fault]]
+patch = "tests/review/p2.patch"
+fails = "bench:run/test=lock_loss,seed=9"

@@ -96,6 +96,9 @@ module cdr_seek_tb;
   localparam real ACQ_DROPPED_CYCLES = 1021.0;
   localparam real ACQ_TAKEN_CYCLES = 1025.0;
   localparam logic [11:0] ADC_DECOY_WORD = 12'h7FF;
+  // An ADC reset after lock with no unit operation under way: the write lands within 16 cycles of its last
+  // SCK edge, the seek ends within 16 cycles of that, and irq follows within 2 more.
+  localparam real LOCK_LOSS_IRQ_NS = 34.0 * 9.574;
 
   // pins
   logic clk;
@@ -188,6 +191,7 @@ module cdr_seek_tb;
   `include "cdr_seek_tb_steps.svh"
   `include "cdr_seek_tb_runs.svh"
   `include "cdr_seek_tb_host.svh"
+  `include "cdr_seek_tb_meet.svh"
 
   // main sequence
   initial begin
@@ -301,8 +305,27 @@ module cdr_seek_tb;
   initial begin
     #1.0;
     wait (run_selected);
+    if (test_name == "meet") begin
+      run_meet();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1.0;
+    wait (run_selected);
+    if (test_name == "lock_loss") begin
+      run_lock_loss();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1.0;
+    wait (run_selected);
     if (test_name != "workload" && test_name != "bist" && test_name != "resets" && test_name != "spi" &&
-        test_name != "beacon" && test_name != "seek" && test_name != "ldpc") begin
+        test_name != "beacon" && test_name != "seek" && test_name != "ldpc" && test_name != "meet" &&
+        test_name != "lock_loss") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end

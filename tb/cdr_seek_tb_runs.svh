@@ -303,3 +303,64 @@ task automatic run_ldpc();
     fail("the vector file has no model MER for the error-free symbol");
   expect_equal("MER valid and 255 for an error-free SIC symbol", data & 32'h1FF, 32'h1FF);
 endtask
+
+// Seek that locks on a frame, then an ADC reset while the beacon search waits for symbols, after which the
+// channel falls silent
+task automatic run_lock_loss();
+  longint first_pair;
+  logic [31:0] status;
+  logic [31:0] data;
+  real deadline_ns;
+  real reset_ns;
+  real irq_ns;
+  int channel;
+  watchdog_ns = 6.0e6;
+  load_vectors("seek");
+  startup();
+  spi_write(REG_IRQ_ENABLE, 32'h1);
+  configure_case(1);
+  channel = 17;
+  spi_write(REG_CHANNEL, channel);
+  spi_write(REG_RESULT + 16'(channel), 32'h5A5A_5A5A);
+  spi_words[0] = command_word(CMD_SEEK, 0, 1'b0, 1'b0, 1'b0);
+  start_capture(REG_COMMAND, 1, int'(case_field(1, F_BASE)), int'(case_field(1, F_LENGTH)), first_pair);
+  note($sformatf("seek on channel %0d from ADC pair %0d", channel, first_pair));
+
+  // poll until the capture has locked and the beacon search waits for symbols
+  deadline_ns = $realtime + 4.0e6;
+  do
+    spi_read(REG_STATUS, status);
+  while (!(status[1] && status[7:4] == 4'd3) && $realtime < deadline_ns);
+  expect_equal("STATUS busy, locked, beacon search", status & 32'hF3, 32'h33);
+
+  // silence the channel, reset the ADC domain and time irq from the reset write's last SCK edge
+  adc_play(0, 0, 0);
+  note("channel silent from now on, CONTROL.adc_reset set and cleared");
+  spi_write(REG_CONTROL, 32'h1);
+  reset_ns = last_frame_edge_ns();
+  irq_ns = -1.0;
+  fork
+    spi_write(REG_CONTROL, 32'h0);
+    begin
+      deadline_ns = $realtime + 100.0e3;
+      while (irq !== 1'b1 && $realtime < deadline_ns)
+        #(10.0);
+      if (irq === 1'b1)
+        irq_ns = $realtime;
+    end
+  join
+  if (irq_ns < 0.0)
+    note("no irq within 100 us of the reset write");
+  else
+    note($sformatf("irq %0.1f ns after the last SCK edge of the reset write", irq_ns - reset_ns));
+  expect_true($sformatf("irq within %0.1f ns of the reset write", LOCK_LOSS_IRQ_NS),
+              irq_ns >= 0.0 && irq_ns - reset_ns <= LOCK_LOSS_IRQ_NS);
+
+  // one result word, one interrupt, and the sequencer idle
+  spi_read_frame(REG_STATUS, 2);
+  note($sformatf("STATUS 0x%02h IRQ_STATUS 0x%01h", spi_words[0][7:0], spi_words[1][2:0]));
+  expect_equal("STATUS idle and not locked", spi_words[0] & 32'hFF, 32'h0);
+  expect_equal("IRQ_STATUS channel_done only", spi_words[1] & 32'h7, 32'h1);
+  spi_read(REG_RESULT + 16'(channel), data);
+  expect_equal("timeout result word", data, 32'h8000_0000);
+endtask

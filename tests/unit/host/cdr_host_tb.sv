@@ -228,7 +228,7 @@ module cdr_host_tb;
     .capture_enable(capture_enable), .fft_enable(fft_enable), .correlator_enable(correlator_enable),
     .loader_enable(loader_enable), .mer_enable(mer_enable), .ldpc_enable(ldpc_enable),
     .pair_owner0(pair_owner0), .pair_owner1(pair_owner1),
-    .acq_start(capture_acq_start), .raw_start(capture_raw_start), .raw_pair(capture_raw_pair), .stop(capture_stop),
+    .adc_reset(control_adc_reset), .acq_start(capture_acq_start), .raw_start(capture_raw_start), .raw_pair(capture_raw_pair), .stop(capture_stop),
     .pair_free(capture_pair_free), .capture_busy(capture_busy), .locked(capture_locked), .acq_timeout(capture_acq_timeout),
     .symbol_done(capture_symbol_done), .symbol_pair(capture_symbol_pair), .symbol_dropped(capture_symbol_dropped),
     .raw_done(capture_raw_done),
@@ -439,6 +439,7 @@ module cdr_host_tb;
   int channel_dones = 0;
   int command_dones = 0;
   int result_writes = 0;
+  int unit_starts = 0;
   logic [31:0] last_result = 32'd0;
   logic [7:0]  last_result_address = 8'd0;
 
@@ -446,6 +447,7 @@ module cdr_host_tb;
     cycle++;
     if (channel_done) channel_dones++;
     if (command_done) command_dones++;
+    if (fft_start || correlator_search_start || correlator_decide_start || loader_start || ldpc_start) unit_starts++;
     if (result_write) begin
       result_writes++;
       last_result = result_data;
@@ -1041,6 +1043,139 @@ module cdr_host_tb;
     check_true("MISO released while spi_cs_n is high", miso_released);
   endtask
 
+  // Loss of lock after lock
+  localparam int LOSS_END_CYCLES = 16;
+
+  function automatic logic operation_busy();
+    return fft_busy || correlator_search_busy || correlator_decide_busy || loader_busy || ldpc_busy || u_units.mer_finishing
+      || u_sequencer.accumulate_drain != 6'd0 || u_sequencer.load_drain != 6'd0;
+  endfunction
+
+  function automatic logic state_unit_busy(input logic [3:0] state);
+    case (state)
+      4'd3: return correlator_search_busy;
+      4'd4: return loader_busy;
+      4'd5: return ldpc_busy;
+      default: return correlator_decide_busy;
+    endcase
+  endfunction
+
+  // Reset the ADC domain while a seek waits in the given state, either at once or while a unit runs
+  task automatic lock_loss_case(input logic [3:0] state, input logic relock, input logic in_flight);
+    string label;
+    logic [31:0] value;
+    int dones_before;
+    int writes_before;
+    int starts_at_reset;
+    int reset_cycle;
+    int quiet_cycle;
+    int done_cycle;
+    int quiet_run;
+    logic busy_at_reset;
+    label = $sformatf("lock_loss: state %0d, %s channel, %s", state, relock ? "relocking" : "silent",
+                      in_flight ? "unit operation under way" : "no unit operation under way");
+    $display("%s", label);
+    u_units.search_runs = 0;
+    u_units.beacon_at = 0;
+    u_units.lock_cycles = 3000;
+
+    // make the operation under way outlast the reset write
+    if (in_flight) begin
+      u_units.search_cycles = 3000;
+      u_units.load_cycles = 3000;
+      u_units.decode_cycles = 3000;
+      u_units.decide_cycles = 3000;
+    end
+    spi_write_one(16'h0005, 32'h7);
+    dones_before = channel_dones;
+    writes_before = result_writes;
+    issue(32'h01);
+
+    // wait for the state, then for a unit operation, or for 100 cycles without one
+    while (sequencer_state != state) begin
+      @(posedge clk);
+    end
+    quiet_run = 0;
+    while (in_flight ? !state_unit_busy(state) : (quiet_run < 100)) begin
+      @(posedge clk);
+      quiet_run = operation_busy() ? 0 : quiet_run + 1;
+    end
+    if (!relock) begin
+      u_units.lock_cycles = 0;
+    end
+
+    // set and clear CONTROL.adc_reset, and time the result from the write's landing and the units' end
+    reset_cycle = -1;
+    quiet_cycle = -1;
+    done_cycle = -1;
+    starts_at_reset = 0;
+    fork
+      begin
+        @(posedge clk iff control_adc_reset);
+        reset_cycle = cycle;
+        starts_at_reset = unit_starts;
+        busy_at_reset = state_unit_busy(state);
+      end
+      begin
+        spi_write_one(16'h0002, 32'h1);
+        spi_write_one(16'h0002, 32'h0);
+      end
+      begin
+        while ((channel_dones == dones_before) && (cycle < 1000000)) begin
+          @(posedge clk);
+          if (operation_busy()) quiet_cycle = cycle;
+        end
+        done_cycle = cycle;
+      end
+    join
+    if (quiet_cycle < reset_cycle) begin
+      quiet_cycle = reset_cycle;
+    end
+    $display("%s: channel_done %0d cycles after the reset landed, %0d after the later of that and the units' end",
+             label, done_cycle - reset_cycle, done_cycle - quiet_cycle);
+    check_true({label, ": channel_done within 16 cycles of the reset and of the units' end"},
+               (channel_dones != dones_before) && (reset_cycle >= 0) && (done_cycle > reset_cycle)
+               && (done_cycle - quiet_cycle <= LOSS_END_CYCLES));
+    if (in_flight) begin
+      check_true({label, ": the unit operation was under way when the reset landed"}, busy_at_reset);
+    end
+    wait_idle(200000);
+    u_units.search_cycles = 1500;
+    u_units.load_cycles = 400;
+    u_units.decode_cycles = 900;
+    u_units.decide_cycles = 50;
+
+    // one result word and one interrupt
+    check({label, ": channel_done events"}, channel_dones - dones_before, 1);
+    check({label, ": result writes"}, result_writes - writes_before, 1);
+    if (state == 4'd6) begin
+      check({label, ": complete result word"}, last_result,
+            {1'b1, 1'b1, 1'b1, parity_ok, crc_ok, offset, spectrum_mode, sideband, iterations, 8'h5A});
+    end else begin
+      check({label, ": timeout result word"}, last_result, 32'h8000_0000);
+      check({label, ": no unit started after the reset"}, unit_starts, starts_at_reset);
+    end
+    spi_read_one(16'h0004, value);
+    check({label, ": STATUS idle and not locked"}, value & 32'hF3, 32'h0);
+    spi_read_one(16'h0005, value);
+    check({label, ": IRQ_STATUS channel_done"}, value, 32'h1);
+    check_true({label, ": capture stopped"}, !capture_busy);
+  endtask
+
+  task automatic test_lock_loss();
+    spi_write_one(16'h0006, 32'h1);
+    spi_write_one(16'h0008, {20'd0, 10'd64, 2'd0});
+    for (int state = 3; state <= 5; state++) begin
+      lock_loss_case(4'(state), 1'b0, 1'b0);
+      lock_loss_case(4'(state), 1'b1, 1'b0);
+      lock_loss_case(4'(state), 1'b0, 1'b1);
+      lock_loss_case(4'(state), 1'b1, 1'b1);
+    end
+    lock_loss_case(4'd6, 1'b0, 1'b1);
+    u_units.lock_cycles = 3000;
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
   // Memory BIST
   task automatic test_bist();
     logic [31:0] value;
@@ -1190,6 +1325,7 @@ module cdr_host_tb;
       "commands": test_commands();
       "seek": test_seek();
       "bist": test_bist();
+      "lock_loss": test_lock_loss();
       "ram_reset": test_ram_reset();
       default: begin
         failures++;

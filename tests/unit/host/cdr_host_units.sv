@@ -13,6 +13,7 @@ module cdr_host_units (
   input        [1:0] pair_owner0,
   input        [1:0] pair_owner1,
 
+  input              adc_reset,
   input              acq_start,
   input              raw_start,
   input              raw_pair,
@@ -76,6 +77,7 @@ module cdr_host_units (
   int beacon_at = 1;
   int load_cycles = 400;
   int decode_cycles = 900;
+  int decide_cycles = 50;
   logic [7:0] mer_result = 8'h5A;
 
   // Event records, read by the bench
@@ -176,6 +178,11 @@ module cdr_host_units (
         capture_count <= 0;
         capture_raw_target <= raw_pair;
         raw_runs++;
+      end else if (adc_reset && ((capture_mode == CAPTURE_ACQUIRE) || (capture_mode == CAPTURE_SYMBOLS))) begin
+        // An ADC reset restarts acquisition and drops the lock, and no lock comes while it is held
+        capture_mode <= CAPTURE_ACQUIRE;
+        locked <= 1'b0;
+        capture_count <= 0;
       end else begin
         case (capture_mode)
           CAPTURE_ACQUIRE: begin
@@ -307,7 +314,7 @@ module cdr_host_units (
         decide_runs++;
       end else if (decide_busy) begin
         decide_count <= decide_count + 1;
-        if (decide_count == 50) begin
+        if (decide_count == decide_cycles) begin
           decide_busy <= 1'b0;
           decide_done <= 1'b1;
         end
