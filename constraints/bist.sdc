@@ -13,3 +13,4 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/functional.sdc
+source constraints/reset.sdc

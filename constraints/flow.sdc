@@ -5,6 +5,7 @@
 set_case_analysis 0 [get_ports scan_mode]
 
 source constraints/functional.sdc
+source constraints/reset.sdc
 
 # Scan enable
 # scan_en is left free here, so that shift paths are timed and get hold repair, but it is timed only by the

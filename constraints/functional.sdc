@@ -50,19 +50,6 @@ set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 set_output_delay -clock clk_spi -max 35.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
-# Reset into the SPI domain
-# SCK stops while spi_cs_n is high, so no synchronizer can release the SPI domain's reset, and rst_n reaches its
-# flip-flops directly as a crossing of its own.
-set_max_delay 9.574 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_spi]
-# The SPI domain leaves reset with spi_cs_n at least 100 ns before the first SCK edge, so no hold relation exists.
-set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_spi]
-
-# Reset input
-# rst_n asserts asynchronously and is released through a synchronizer in the core and ADC domains, so it is bounded like a crossing.
-set_max_delay 9.574 -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizers take the release, so no hold relation exists with any clock.
-set_false_path -hold -from [get_ports rst_n]
-
 # Status outputs
 # irq, bist_done and bist_fail are levels that the host reads with no clock of this chip, so each must settle within one core period.
 set_output_delay -clock clk_core -max 0.0 [get_ports {irq bist_done bist_fail}]

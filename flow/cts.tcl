@@ -14,6 +14,26 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 report_cts -out_file $report_dir/cts.txt
 puts "cts: trees built"
 
+# Buffer gated nets left without a tree
+# The tree builder leaves a gate with few flip-flops driving them directly, and sign-off fails a clock net with no
+# tree. The memory gates drive their SRAM alone and stay as they are.
+set gated_net_buffer sg13g2_buf_4
+set gated_buffered 0
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
+    set net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+    set bare 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[string match "sg13g2_*df*" [get_property [get_cells -of_objects $load] ref_name]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net [get_full_name $net] -buffer_cell $gated_net_buffer -buffer_name gated_tree -net_name gated_tree
+        incr gated_buffered
+    }
+}
+puts "cts: $gated_buffered gated nets without a tree get a buffer"
+
 # Clock the SRAMs early
 # Each SRAM has a clock gate of its own, which the tree balances with the flip-flops. SRAM inputs ask for over
 # 1 ns of hold, and their reads are the longest paths, so each gate is moved up the tree by a few levels: the
@@ -79,17 +99,15 @@ foreach flop [get_cells $scan_en_half_cycle_flops] {
 set setup_before [scan_en_slack max]
 set hold_before [scan_en_slack min]
 set delay_count 0
-if {$hold_before < $hold_margin} {
+set setup_step 0.0
+set hold_now $hold_before
+set setup_now $setup_before
+while {$hold_now < $hold_margin && $delay_count < $scan_en_delay_limit && $setup_now - $setup_step > $setup_margin} {
     delay_scan_en
-    set delay_count 1
-    set setup_step [expr {$setup_before - [scan_en_slack max]}]
-    set hold_step [expr {[scan_en_slack min] - $hold_before}]
-    set wanted [expr {int(ceil(($hold_margin - $hold_before) / max($hold_step, 0.001)))}]
-    set allowed [expr {int(floor(($setup_before - $setup_margin) / max($setup_step, 0.001)))}]
-    while {$delay_count < min($wanted, $allowed, $scan_en_delay_limit)} {
-        delay_scan_en
-        incr delay_count
-    }
+    incr delay_count
+    set setup_step [expr {max($setup_step, $setup_now - [scan_en_slack max])}]
+    set hold_now [scan_en_slack min]
+    set setup_now [scan_en_slack max]
 }
 puts [format "cts: %d delay cells behind the scan_en pad, hold slack %.3f to %.3f ns, setup slack %.3f to %.3f ns" \
     $delay_count $hold_before [scan_en_slack min] $setup_before [scan_en_slack max]]

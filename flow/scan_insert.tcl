@@ -38,6 +38,29 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flip-flops swapped, scan enable on net [$scan_enable getName]"
 
+# Connect the test enable of inferred clock gates
+# Synthesis ties the test enable of the gates that it infers low, which would stop their registers in scan shift.
+set gates_connected 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $clock_gate_masters [[$inst getMaster] getName]] < 0} continue
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match "sg13g2_tielo*" [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {!$tied} {
+        error "scan: clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor tied low"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates_connected
+}
+puts "scan: $gates_connected clock gates get scan_en on their test enable"
+
 # Count what is left unscanned
 set plain 0
 foreach inst [$block getInsts] {

@@ -5,7 +5,7 @@ set design_top cdr_seek_chip
 
 # Die and pad ring
 # The core side was set at RTL freeze from the placed cell and macro area at the utilization target (see the specification).
-set core_side 1905.12
+set core_side 1882.56
 set utilization_target 56.0
 # The outline is derived once, from one placement of the frozen RTL, and later placements of the same
 # RTL differ by a few tenths of a point, so the floorplan check allows this much either side.

@@ -104,18 +104,44 @@ module cdr_seek_chip (
   (* keep *) sg13g2_IOPadVdd u_pad_s_vdd1 ();
   (* keep *) sg13g2_IOPadVss u_pad_s_vss1 ();
 
+  // Test clock muxes
+  // They sit outside the core, so that synthesis of the core sees each clock at a port and can gate its registers.
+  wire core_domain_clk;
+  wire adc_domain_clk;
+  wire spi_domain_clk;
+
+  cdr_clock_mux u_clock_mux_core (
+    .clk0(core_clk),
+    .clk1(core_scan_clk),
+    .select(core_scan_mode),
+    .clk(core_domain_clk)
+  );
+
+  cdr_clock_mux u_clock_mux_adc (
+    .clk0(core_adc_clk),
+    .clk1(core_scan_clk),
+    .select(core_scan_mode),
+    .clk(adc_domain_clk)
+  );
+
+  cdr_clock_mux u_clock_mux_spi (
+    .clk0(core_spi_sck),
+    .clk1(core_scan_clk),
+    .select(core_scan_mode),
+    .clk(spi_domain_clk)
+  );
+
   cdr_seek_core u_core (
     .adc_data(core_adc_data),
     .adc_iq(core_adc_iq),
-    .adc_clk(core_adc_clk),
-    .clk(core_clk),
+    .adc_clk(adc_domain_clk),
+    .clk(core_domain_clk),
     .rst_n(core_rst_n),
-    .spi_sck(core_spi_sck),
+    .spi_sck(spi_domain_clk),
     .spi_cs_n(core_spi_cs_n),
     .spi_mosi(core_spi_mosi),
     .spi_miso(core_spi_miso),
     .irq(core_irq),
-    .scan_clk(core_scan_clk),
     .scan_mode(core_scan_mode),
     .scan_en(core_scan_en),
     .scan_in(core_scan_in),

@@ -13,7 +13,6 @@ module cdr_seek_core #(
   input         spi_mosi,
   output        spi_miso,
   output        irq,
-  input         scan_clk,
   input         scan_mode,
   input         scan_en,
   input  [5:0]  scan_in,
@@ -202,27 +201,11 @@ module cdr_seek_core #(
   wire [9:0]  bist_addr;
   wire        bist_data;
 
-  // Test clock muxes
-  cdr_clock_mux u_clock_mux_core (
-    .clk0(clk),
-    .clk1(scan_clk),
-    .select(scan_mode),
-    .clk(core_clk)
-  );
-
-  cdr_clock_mux u_clock_mux_adc (
-    .clk0(adc_clk),
-    .clk1(scan_clk),
-    .select(scan_mode),
-    .clk(adc_domain_clk)
-  );
-
-  cdr_clock_mux u_clock_mux_spi (
-    .clk0(spi_sck),
-    .clk1(scan_clk),
-    .select(scan_mode),
-    .clk(spi_domain_clk)
-  );
+  // Clocks
+  // The test clock muxes sit in the chip top, so the core's clock ports already carry scan_clk in scan mode.
+  assign core_clk = clk;
+  assign adc_domain_clk = adc_clk;
+  assign spi_domain_clk = spi_sck;
 
   // Synchronize the core reset
   cdr_reset_sync u_reset_sync_core (

@@ -131,6 +131,73 @@ foreach group [dict keys $groups] {
     }
 }
 
+# Report each gated group
+# A group is the flip-flops and SRAMs behind one clock gate, traced through the buffers of its tree. Every
+# gated net must drive buffers alone, since sign-off fails a clock net with no tree.
+proc gated_sinks {net} {
+    set sinks {}
+    set bare 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set lib_cell [get_lib_cells -of_objects $cell]
+        if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lassign [gated_sinks [get_nets -of_objects $output]] more
+                lappend sinks {*}$more
+            }
+        } else {
+            lappend sinks $load
+            if {[string match "sg13g2_*df*" [get_property $cell ref_name]]} {
+                set bare 1
+            }
+        }
+    }
+    return [list $sinks $bare]
+}
+set gate_count 0
+set bare_gates {}
+set worst_skew 0.0
+set worst_gate ""
+set group_lines {}
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
+    incr gate_count
+    set gate_name [get_full_name $gate]
+    lassign [gated_sinks [get_nets -of_objects [get_pins $gate_name/GCLK]]] sinks bare
+    if {$bare} {
+        lappend bare_gates $gate_name
+    }
+    set times {}
+    foreach sink $sinks {
+        lappend times {*}[insertion $sink]
+    }
+    if {$times eq ""} {
+        say $report "FAIL  gated group $gate_name: no clock arrival at its [llength $sinks] sinks"
+        incr failed
+        continue
+    }
+    set early [::tcl::mathfunc::min {*}$times]
+    set late [::tcl::mathfunc::max {*}$times]
+    set gate_insertion [::tcl::mathfunc::max {*}[insertion [get_pins $gate_name/CLK]]]
+    lappend group_lines [format "%-60s %3d sinks  gate %.3f ns  sinks %.3f to %.3f ns  skew %.3f ns" \
+        $gate_name [llength $sinks] $gate_insertion $early $late [expr {$late - $early}]]
+    if {$late - $early > $worst_skew} {
+        set worst_skew [expr {$late - $early}]
+        set worst_gate $gate_name
+    }
+}
+if {[llength $bare_gates] > 0} {
+    say $report "FAIL  gated groups: [llength $bare_gates] gates drive flip-flops with no tree, such as [lindex $bare_gates 0]"
+    incr failed
+} else {
+    say $report [format "PASS  gated groups: %d gates, each with a tree; worst skew in a group %.3f ns behind %s" \
+        $gate_count $worst_skew $worst_gate]
+    incr passed
+}
+puts $report "Gated groups"
+foreach line $group_lines {
+    puts $report "  $line"
+}
+
 say $report "$passed passed, $failed failed"
 close $report
 if {$failed > 0} {
