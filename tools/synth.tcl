@@ -26,6 +26,8 @@ set_register_policy keep
 set_keep_registers
 
 # Read design
+# The core comes in as the netlist of its own synthesis, with its clock gates, so this run maps only the pad
+# ring and the test clock muxes and joins them to the core.
 read_rtl -top $top {*}$::env(RTL_FILES)
 link_design $top
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SYNTH_SDC)
