@@ -38,6 +38,8 @@ puts "cts: $gated_buffered gated nets without a tree get a buffer"
 # Each SRAM has a clock gate of its own, which the tree balances with the flip-flops. SRAM inputs ask for over
 # 1 ns of hold, and their reads are the longest paths, so each gate is moved up the tree by a few levels: the
 # SRAM then samples earlier than the flip-flops that launch into it and launches its read data earlier.
+set sram_lift_buffer sg13g2_buf_8
+set sram_lift_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 foreach gate $sram_clock_gates {
     set pin [get_pins $gate/CLK]
     set net [get_nets -of_objects $pin]
@@ -51,6 +53,14 @@ foreach gate $sram_clock_gates {
     disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
     connect_pin [get_full_name $net] $pin
     puts "cts: [get_full_name $pin] moved $level levels up to [get_full_name $net]"
+
+    # Strengthen the buffer that takes the gate
+    # The tree builder sized it for its own branch alone, and a weak one slows every flip-flop below it.
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[llength $driver] == 1 && [lsearch -exact $sram_lift_weak_buffers [get_property $driver ref_name]] >= 0} {
+        replace_cell $driver $sram_lift_buffer
+        puts "cts: [get_full_name $driver] now $sram_lift_buffer"
+    }
 }
 
 # Propagate clocks behind the tree
