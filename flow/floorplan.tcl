@@ -14,9 +14,21 @@ set dbu [$tech getDbUnitsPerMicron]
 # Size die and core
 set ring_depth [expr {$seal_ring_offset + $bond_pad_size + $pad_length + $ring_channel}]
 set die_side [expr {$core_side + 2 * $ring_depth}]
-set core_low $ring_depth
-set core_high [expr {$ring_depth + $core_side}]
-initialize_floorplan -site CoreSite -die_area [list 0 0 $die_side $die_side] -core_area [list $core_low $core_low $core_high $core_high]
+
+# Place the core on the site and row grid
+# The core starts on the grid line at or below the ring depth, so that it holds the whole core side in sites
+# and the nearest whole number of rows.
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_x0 [expr {floor($ring_depth / $site_width + 1e-9) * $site_width}]
+set core_y0 [expr {floor($ring_depth / $row_height + 1e-9) * $row_height}]
+set core_x1 [expr {$core_x0 + round($core_side / $site_width) * $site_width}]
+set core_y1 [expr {$core_y0 + round($core_side / $row_height) * $row_height}]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_side $die_side] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # Take the core as snapped to rows and sites
 set core [$block getCoreArea]

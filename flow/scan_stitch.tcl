@@ -106,6 +106,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Connect chains from scan_in to scan_out
+set scan_out_gate_master sg13g2_and2_1
+set scan_mode_net [[[pad_of_port $block scan_mode] findITerm p2c] getNet]
 set chain_file [open $::env(STAGE_DIR)/chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set in_pad [pad_of_port $block "scan_in\[$chain\]"]
@@ -134,7 +136,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             odb::dbNet_destroy $old
         }
     }
-    $out_pin connect $source
+    # Hold scan_out low outside scan mode
+    # The interface guide has scan_out at 0 in operation, and a chain tail that toggles there drives its pad's
+    # board load for nothing.
+    set out_gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate_master] "scan_out_gate$chain"]
+    set tail_location [[lindex $chain_members($chain) end] getLocation]
+    $out_gate setLocation [lindex $tail_location 0] [lindex $tail_location 1]
+    $out_gate setPlacementStatus PLACED
+    [$out_gate findITerm A] connect $source
+    [$out_gate findITerm B] connect $scan_mode_net
+    set gated_out [odb::dbNet_create $block "scan_out_gated$chain"]
+    [$out_gate findITerm X] connect $gated_out
+    $out_pin connect $gated_out
     puts "scan: chain $chain has [llength $chain_members($chain)] flip-flops, from [[lindex $chain_members($chain) 0] getName] to [[lindex $chain_members($chain) end] getName]"
     puts $chain_file "$chain [llength $chain_members($chain)] [join [lmap inst $chain_members($chain) {$inst getName}]]"
 }

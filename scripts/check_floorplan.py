@@ -397,6 +397,21 @@ def driver_of(net):
     return None, None
 
 
+def buffered_from(net):
+    inversions = 0
+    for _ in range(100):
+        instance, pin = driver_of(net)
+        master = cells[instance]["master"] if instance in cells else ""
+        if master.startswith("sg13g2_buf_"):
+            net = net_of_pin.get((instance, "A"))
+        elif master.startswith("sg13g2_inv_"):
+            net = net_of_pin.get((instance, "A"))
+            inversions += 1
+        else:
+            break
+    return net if inversions % 2 == 0 else None
+
+
 def is_falling(flop):
     net = net_of_pin.get((flop, "CLK"))
     inversions = 0
@@ -452,6 +467,8 @@ def sinks_of(net):
 
 # Trace scan chains from scan_in to scan_out
 chain_count = int(settings["scan_chains"])
+scan_mode_pad = pad_on_port("scan_mode")
+scan_mode_net = net_of_pin.get((scan_mode_pad, "p2c")) if scan_mode_pad else None
 scan_flops = {name for name, component in cells.items() if component["master"].startswith("sg13g2_sdf")}
 chained = set()
 lengths = []
@@ -464,10 +481,18 @@ for chain in range(chain_count):
     net = net_of_pin.get((in_pad, "p2c"))
     members = []
     ended = False
+    held = False
     while net is not None and len(members) <= len(scan_flops):
         sinks, _ = sinks_of(net)
         if (out_pad, "c2p") in sinks:
             ended = True
+            break
+        for instance, pin in sinks:
+            master = cells.get(instance, {}).get("master", "")
+            if master.startswith("sg13g2_and2_") and buffered_from(net_of_pin.get((instance, "B"))) == scan_mode_net:
+                if (out_pad, "c2p") in sinks_of(net_of_pin.get((instance, "X")))[0]:
+                    ended = held = True
+        if ended:
             break
         following = [instance for instance, pin in sinks if pin == "SCD"]
         if len(following) != 1:
@@ -475,6 +500,7 @@ for chain in range(chain_count):
         members.append(following[0])
         net = net_of_pin.get((following[0], "Q"))
     report("scan chains", ended and bool(members), f"chain {chain}: {len(members)} flip-flops from scan_in[{chain}] {'to' if ended else 'never reaching'} scan_out[{chain}]")
+    report("scan chains", held, f"chain {chain}: scan_out[{chain}] {'held low by scan_mode outside scan mode' if held else 'not held low outside scan mode'}")
     if not members:
         continue
     lengths.append(len(members))

@@ -9,9 +9,9 @@ CHECKS_SIGNOFF ?= build/signoff/full
 CHECKS_NETS := VDD VSS
 CHECKS_CASES := tests/cases
 
-.PHONY: checks check-scan check-current check-ir check-utilization check-clock-tree check-cases
+.PHONY: checks check-scan check-current check-ir check-utilization check-clock-tree check-clock-tree-case check-cases
 
-checks: check-scan check-reset-x check-current check-ir check-utilization check-clock-tree
+checks: check-scan check-reset-x check-current check-ir check-utilization check-clock-tree check-clock-tree-case
 
 # Scan shift through every chain
 check-scan:
@@ -40,6 +40,16 @@ check-clock-tree:
 		openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1 \
 		|| { grep -E "^(PASS|FAIL|Error)" $(CHECKS_DIR)/clock_tree.log; exit 1; }
 	cat $(CHECKS_DIR)/clock_tree.txt
+
+# Bad case of the clock tree check
+# A flip-flop moved onto a gate's output must fail the gated groups, and nothing else.
+check-clock-tree-case:
+	mkdir -p $(CHECKS_DIR)/clock_tree_case
+	DEF=$(CHECKS_CTS_DEF) SDC=constraints/func.sdc REPORT=$(CHECKS_DIR)/clock_tree_case/clock_tree.txt FANOUT_LIMIT=100 PLANT_BARE_GATE=1 \
+		openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > $(CHECKS_DIR)/clock_tree_case/clock_tree.log 2>&1; \
+		status=$$?; grep -E "^(planted|PASS|FAIL|Error)" $(CHECKS_DIR)/clock_tree_case/clock_tree.log; test $$status -eq 1 \
+		&& test "$$(grep -c '^FAIL' $(CHECKS_DIR)/clock_tree_case/clock_tree.txt)" -eq 1 \
+		&& grep -q '^FAIL  gated groups: 1 gates drive flip-flops with no tree' $(CHECKS_DIR)/clock_tree_case/clock_tree.txt
 
 # Each check on its own good and bad cases
 # A bad case must fail, so its command is inverted. The unmatched case must fail on its one unmatched segment

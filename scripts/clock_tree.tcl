@@ -14,6 +14,19 @@ source $::env(RC_SCRIPT)
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
+# Plant a bare gated net for the check's own bad case
+# One flip-flop below the first inferred gate is moved onto the gate's output.
+if {[info exists ::env(PLANT_BARE_GATE)]} {
+    set gate [lindex [get_cells -filter "ref_name == sg13g2_slgcp_1" {u_core.clockgate*}] 0]
+    set gated_net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+    set buffer [get_cells -of_objects [lindex [get_pins -of_objects $gated_net -filter "direction == input"] 0]]
+    set leaf_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    set flop_pin [lindex [get_pins -of_objects $leaf_net -filter "direction == input"] 0]
+    disconnect_pin [get_full_name $leaf_net] $flop_pin
+    connect_pin [get_full_name $gated_net] $flop_pin
+    puts "planted: [get_full_name $flop_pin] on [get_full_name $gated_net]"
+}
+
 set report [open $::env(REPORT) w]
 set passed 0
 set failed 0
@@ -159,6 +172,8 @@ set bare_gates {}
 set worst_skew 0.0
 set worst_gate ""
 set group_lines {}
+set distances {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
     incr gate_count
     set gate_name [get_full_name $gate]
@@ -175,11 +190,21 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1"] {
         incr failed
         continue
     }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
+    set distance [expr {(abs($sum_x / [llength $sinks] - $gate_x) + abs($sum_y / [llength $sinks] - $gate_y)) / $dbu}]
+    lappend distances $distance
     set early [::tcl::mathfunc::min {*}$times]
     set late [::tcl::mathfunc::max {*}$times]
     set gate_insertion [::tcl::mathfunc::max {*}[insertion [get_pins $gate_name/CLK]]]
-    lappend group_lines [format "%-60s %3d sinks  gate %.3f ns  sinks %.3f to %.3f ns  skew %.3f ns" \
-        $gate_name [llength $sinks] $gate_insertion $early $late [expr {$late - $early}]]
+    lappend group_lines [format "%-60s %3d sinks  gate %.3f ns  sinks %.3f to %.3f ns  skew %.3f ns  %.0f um from their centre" \
+        $gate_name [llength $sinks] $gate_insertion $early $late [expr {$late - $early}] $distance]
     if {$late - $early > $worst_skew} {
         set worst_skew [expr {$late - $early}]
         set worst_gate $gate_name
@@ -193,6 +218,9 @@ if {[llength $bare_gates] > 0} {
         $gate_count $worst_skew $worst_gate]
     incr passed
 }
+set distances [lsort -real $distances]
+say $report [format "INFO  gated groups: distance from gate to the centre of its sinks, median %.0f um, 90%% within %.0f um, largest %.0f um" \
+    [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances [expr {int([llength $distances] * 0.9)}]] [lindex $distances end]]
 puts $report "Gated groups"
 foreach line $group_lines {
     puts $report "  $line"

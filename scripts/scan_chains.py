@@ -51,6 +51,9 @@ def resolve(alias, net):
     return net
 
 
+SCAN_MODE_NETS = set()
+
+
 # Index the loads of every net
 def index_loads(cells, alias):
     loads = {}
@@ -73,6 +76,8 @@ def next_stop(cells, alias, loads, net):
                 stops.append(("flop", name, inversions))
             elif pin == "c2p" and pins.get("pad", "").startswith("scan_out["):
                 stops.append(("port", name, inversions))
+            elif pin == "A" and master.startswith("sg13g2_and2_") and "X" in pins and resolve(alias, pins.get("B", "")) in SCAN_MODE_NETS:
+                pending.append((resolve(alias, pins["X"]), inversions))
             elif pin == "A" and BUFFER.match(master) and "X" in pins:
                 pending.append((resolve(alias, pins["X"]), inversions))
             elif pin == "A" and INVERTER.match(master) and "Y" in pins:
@@ -129,6 +134,19 @@ def trace(path):
             if pin in pins:
                 drivers[resolve(alias, pins[pin])] = name
     print(f"scan: read {len(cells)} cells from {path}", flush=True)
+
+    # Pass the scan_out gates, which scan_mode holds open during shift
+    pending = [(resolve(alias, pad_on_port(cells, "scan_mode", "p2c")[1]), 0)]
+    while pending:
+        net, inversions = pending.pop()
+        if inversions % 2 == 0:
+            SCAN_MODE_NETS.add(net)
+        for name, pin in loads.get(net, []):
+            master, pins = cells[name]
+            if pin == "A" and BUFFER.match(master) and "X" in pins:
+                pending.append((resolve(alias, pins["X"]), inversions))
+            elif pin == "A" and INVERTER.match(master) and "Y" in pins:
+                pending.append((resolve(alias, pins["Y"]), inversions + 1))
     chains = []
     for chain in range(CHAINS):
         _, net = pad_on_port(cells, f"scan_in[{chain}]", "p2c")
