@@ -105,6 +105,7 @@ endif
 include scripts/pad_list.mk
 include scripts/grid_report.mk
 include scripts/handoff.mk
+include scripts/power.mk
 OWN_CHECKS := check-floorplan equivalence checks check-multipliers bist-gate pad-list check-pad-list
 SIGNOFF_STATUS := build/signoff/full.status
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv, or --release for the release bars.
@@ -112,11 +113,12 @@ SIGNOFF_FLAGS ?=
 
 # Sign off the design
 # Every stage is rebuilt where its inputs changed, then sign-off runs, then the own checks on the final netlist
-# and DEF, which run even when sign-off fails.
+# and DEF, which run even when sign-off fails. The equivalence check proves the final netlist here.
 signoff: final
 	mkdir -p build/signoff
 	signoff run signoff/cdr_seek.toml $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > $(SIGNOFF_STATUS)
-	$(MAKE) -k $(OWN_CHECKS) CHECKS_NETLIST=$(FINAL)/final.v CHECKS_DEF=$(FINAL)/final.def NETLIST=$(FINAL)/final.v; echo $$? >> $(SIGNOFF_STATUS)
+	$(MAKE) -k $(OWN_CHECKS) CHECKS_NETLIST=$(FINAL)/final.v CHECKS_DEF=$(FINAL)/final.def NETLIST=$(FINAL)/final.v \
+		EQ_NETLIST=$(FINAL)/final.v EQ_DIR=$(BUILD)/equivalence_final; echo $$? >> $(SIGNOFF_STATUS)
 	! grep -qv '^0$$' $(SIGNOFF_STATUS)
 
 # Check the pad list against release 1.1
