@@ -122,13 +122,14 @@ signoff: final
 	! grep -qv '^0$$' $(SIGNOFF_STATUS)
 
 # Check the pad list against release 1.1
-# Count, sides, order, names, cells and supplies must stay; positions follow the outline.
+# Count, sides, order, names, cells and supplies must stay; positions follow the outline. The reference is
+# release 1.1's list as its hand-off gave it.
 PAD_LIST_KEPT_COLUMNS := 1-7,12
 .PHONY: check-pad-list
 check-pad-list: $(FINAL)/final.def
 	mkdir -p $(BUILD)/pad_list_check
 	$(PAD_LIST) --def $(FINAL)/final.def --csv $(BUILD)/pad_list_check/pad_list.csv --rst $(BUILD)/pad_list_check/pad_list.rst
-	grep -v '^#' handoff/pad_list.csv | cut -d, -f$(PAD_LIST_KEPT_COLUMNS) > $(BUILD)/pad_list_check/released.csv
+	grep -v '^#' tests/cases/pad_list/release_1_1.csv | cut -d, -f$(PAD_LIST_KEPT_COLUMNS) > $(BUILD)/pad_list_check/released.csv
 	grep -v '^#' $(BUILD)/pad_list_check/pad_list.csv | cut -d, -f$(PAD_LIST_KEPT_COLUMNS) > $(BUILD)/pad_list_check/built.csv
 	diff $(BUILD)/pad_list_check/released.csv $(BUILD)/pad_list_check/built.csv
 	echo "pad list: count, sides, order, names, cells and supplies equal to release 1.1"
