@@ -50,9 +50,21 @@ foreach gate $sram_clock_gates {
         if {[llength $buffer_input] != 1} break
         set net [get_nets -of_objects $buffer_input]
     }
-    disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+    set old_net [get_nets -of_objects $pin]
+    disconnect_pin [get_full_name $old_net] $pin
     connect_pin [get_full_name $net] $pin
     puts "cts: [get_full_name $pin] moved $level levels up to [get_full_name $net]"
+
+    # Remove the tree buffers that now drive nothing
+    while {[llength [get_pins -quiet -of_objects $old_net -filter "direction == input"]] == 0} {
+        set buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects $old_net -filter "direction == output"]]
+        if {[llength $buffer] != 1 || ![get_property [get_lib_cells -of_objects $buffer] is_buffer]} break
+        set input_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+        puts "cts: [get_full_name $buffer] drives nothing and is removed"
+        delete_instance $buffer
+        delete_net $old_net
+        set old_net $input_net
+    }
 
     # Strengthen the buffer that takes the gate
     # The tree builder sized it for its own branch alone, and a weak one slows every flip-flop below it.
