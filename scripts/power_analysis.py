@@ -11,6 +11,7 @@ from collections import Counter, defaultdict
 
 import numpy
 
+CORE_INSTANCE = "u_core"
 UNIT_DEPTH = 2
 WIDTHS = (1, 4, 8, 16, 32)
 RATES = (0.05, 0.1, 0.25, 0.5, 1.0)
@@ -727,6 +728,10 @@ def unit_of_name(name):
     if "." not in name:
         return None
     parts = name.split(".")
+
+    # Cells that the core's own synthesis made sit directly in the core, like flat cells
+    if len(parts) == 2 and parts[0] == CORE_INSTANCE and (parts[1].startswith("_") or parts[1].startswith("clockgate$")):
+        return None
     if len(parts) <= UNIT_DEPTH:
         return parts[0]
     return ".".join(parts[:UNIT_DEPTH])
