@@ -161,8 +161,10 @@ The planned size was first estimated at 31,000 standard cells. That figure is co
 logic cells (buffers and ties aside). At two lanes, the lowest count allowed, the first synthesis
 gave 44,875 logic cells with every unit at full function (run r01 of the run table), so no lane
 count can reach the estimate, and every unit came out above its share of it. The sign-off size
-ceiling stays at 62,000 cells. The area estimate that follows is the one made before synthesis,
-and the frozen outline further down is derived from the placed design instead.
+ceiling stays at 62,000 cells. In release 2.0 clock gates take the place of most enable
+multiplexers, and its first synthesis gave a chip netlist of 40,081 cells, 38,318 of them logic
+cells. The area estimate that follows is the one made before synthesis, and the frozen outline
+further down is derived from the placed design instead.
 
 Standard-cell area is about 6,500 scan flip-flops at 64 um2 and 24,500 other cells at 12 um2,
 0.71 mm2, and about 0.83 mm2 after the clock tree and repair. The nine macros cover 1.20 mm2.
@@ -175,35 +177,44 @@ core-limited. Until RTL freeze the flow used a provisional core of 2,000 um.
 RTL freeze and the frozen outline
 ---------------------------------
 
-The RTL was frozen at commit 2bc8a08, after the first full pass had run every check once. The outline
-was then derived from the placed design of that RTL (placement repair, two lanes), before the clock
-tree and hold repair.
+The outline is set at each RTL freeze from the placed design of that RTL, taken after placement
+repair and before the clock tree and hold repair. The core side is the square root of the placed
+standard-cell area plus the macro area, divided by 0.56, rounded up to the site grid (0.48 um) and
+the row grid (3.78 um). The die adds the 365 um deep ring described above on each side.
+
+For release 2.0 the first pass of its RTL was placed and repaired on the outline of release 1.x,
+where cells and macros filled 54.8% of the core's rows. The outline follows from that placement:
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - placed standard-cell area
-     - 832,470 um2
+   * - placed standard-cell area after placement repair
+     - 783,425 um2
    * - macro area (nine SRAMs)
      - 1,200,709 um2
    * - sum
-     - 2,033,179 um2
+     - 1,984,134 um2
    * - core area at 56%
-     - 3,630,677 um2, 1,905.4 um square
-   * - frozen core side
-     - 1,905.12 um (504 rows of 3.78 um, 3,969 sites of 0.48 um), 56.02% utilization
-   * - ring depth on each side
-     - 70 (seal ring) + 70 (bond pad) + 180 (pad cell) + 45 (core ring channel) = 365 um
+     - 3,543,096 um2, 1,882.31 um square
+   * - core side on the site grid
+     - 1,882.56 um (3,922 sites), which also covers the row grid (498 rows, 1,882.44 um)
+   * - utilization at freeze
+     - 55.99% of the 1,882.56 um square and of the 498 rows that the floorplan builds in it
    * - die side
-     - 2,635.12 um
+     - 2,612.56 um
    * - die area
-     - 6,943,857 um2 (6.94 mm2)
+     - 6,825,470 um2 (6.83 mm2)
 
-The clock tree and hold repair add cells after this point, so the routed utilization lies a little
-above 56%; the run table gives the figure of each run. From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test.
+The floorplan section (:doc:`spec/floorplan`, "Die and core") gives the rows as built. Release 1.x
+was sized the same way, from 832,470 um2 placed at its freeze, to a 1,905.12 um core and a
+2,635.12 um die, and the die of any later release must stay within that outline.
+
+The clock tree and hold repair add cells after the freeze, so the routed utilization lies above
+56%. It must stay at or below 57%, measured on the rows of the routed design, and the run table
+gives the figure of each run. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test.
 
 The SRAM read sets the tightest budget. A 1,024-word read takes up to 7.39 ns, plus a 5% derate
 (0.37 ns) and 0.3 ns of setup uncertainty, which leaves about 1.5 ns for the wire to the output
@@ -214,6 +225,59 @@ along each pin edge are kept free for hold buffers, and the flow adds a hold mar
 
 The beacon search takes ceil(129 / LANES) x 2,048 + LANES - 1 cycles plus its pipeline, about
 67,640 at four lanes against the specification's 70,000, scaling inversely with the lane count.
+
+Power
+-----
+
+Power is taken at the slow corner in the peak workload's window, where the FFT with pilots, the
+search on all lanes and the decode at its maximum iterations all run (from 40 cycles after the start
+to 60 cycles before the first of them can end). Release 1.1 drew 48.98 mW there (run r16), and the
+limit for release 2.0 is 45.0 mW. The split of release 1.1 (run r18) set the levers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.1 (mW)
+     - Release 2.0 (mW)
+   * - flip-flop clock pins
+     - 13.96
+     - 6.17
+   * - rest of the flip-flops
+     - 4.81
+     - 6.04
+   * - clock tree, unit and memory gates
+     - 6.69
+     - 6.03
+   * - enable multiplexers
+     - 0.26
+     - 0.07
+   * - other logic
+     - 5.75
+     - 5.39
+   * - SRAMs
+     - 13.14
+     - 13.14
+   * - pads
+     - 4.36
+     - 0.01
+   * - total
+     - 48.98
+     - 36.85
+
+Every scan flip-flop is clocked in every cycle unless a gate stops it, and its clock pin costs about
+8.5 fJ an edge at the slow corner whether it loads or not. In release 1.1, 4,555 flip-flops have a
+hold condition, and 1,943 of those whose clock runs in the window sit in banks of 4 bits or more
+that load in at most one cycle in ten. Gating banks of 4 bits and more was estimated at 7.0 mW, banks of 8 at 6.8
+and banks of 16 at 6.3, so the core synthesis gates banks from 4 bits up. The second lever is
+``scan_out``: release 1.x wired each chain's tail straight to its pad, and five of the six outputs
+toggled in operation at the 10 pF board load, for 4.35 mW. The scan stage now holds them at 0
+outside scan mode. Release 2.0 draws 36.85 mW (run r21), 8.15 mW inside the limit.
+
+The SRAM figure is sign-off's. Counted by accesses at the kit's energies per read and write, the
+SRAMs take 20.66 mW in the same window, because the timing engine weighs a macro's conditional
+power as if its pins were independent (run r18). On that count release 2.0 would draw about 44.9 mW,
+still within the limit. IR drop and current density are checked at 1.25 times sign-off's figure.
 
 Unit sections
 -------------

@@ -33,9 +33,11 @@ asynchronous to the core, and every path between domains is a synchronized or qu
 Test clock multiplexers
 -----------------------
 
-``cdr_seek_core`` puts each functional clock through a ``cdr_clock_mux`` that selects ``scan_clk``
-while ``scan_mode`` is 1. The wrapper instantiates the kit cell sg13g2_mux2_1, so synthesis keeps a
-known cell at the root of each tree.
+The chip top ``cdr_seek_chip`` puts each functional clock through a ``cdr_clock_mux`` between its
+input pad and the core. The multiplexer selects ``scan_clk`` while ``scan_mode`` is 1. The wrapper
+instantiates the kit cell sg13g2_mux2_1, so synthesis keeps a known cell at the root of each tree.
+The core's clock ports ``clk``, ``adc_clk`` and ``spi_sck`` therefore carry the selected clocks,
+and the core has no ``scan_clk`` port.
 
 .. list-table::
    :header-rows: 1
@@ -43,27 +45,40 @@ known cell at the root of each tree.
    * - Instance
      - ``select`` = 0
      - ``select`` = 1
-     - Drives
+     - Drives core port
    * - ``u_clock_mux_core``
      - ``clk``
      - ``scan_clk``
-     - core clock tree
+     - ``clk``, the core clock tree
    * - ``u_clock_mux_adc``
      - ``adc_clk``
      - ``scan_clk``
-     - ADC domain of ``u_capture``
+     - ``adc_clk``, the ADC domain of ``u_capture``
    * - ``u_clock_mux_spi``
      - ``spi_sck``
      - ``scan_clk``
-     - ``u_spi``
+     - ``spi_sck``, ``u_spi``
+
+The multiplexers stand outside the core because synthesis infers a register clock gate only where it
+can trace the register's clock to a port of the design that it synthesizes. It traces through
+buffers and clock gates but not through a multiplexer. The core is therefore synthesized on its own,
+with every clock at a port. Release 1.x had the multiplexers inside ``cdr_seek_core``.
 
 Clock gates
 -----------
 
-``cdr_clock_gate`` wraps the kit's latch-based gate sg13g2_slgcp_1. Its ports are ``clk``,
-``enable``, ``test_enable`` and ``gated_clk``. The latch takes ``enable`` while ``clk`` is low, so
-the enable can come from flip-flops of the same clock and take effect at the next rising edge.
-Every gate has ``scan_en`` as test enable, so all gated clocks run during scan shift.
+Every clock gate is the kit's latch-based gate sg13g2_slgcp_1. The latch takes the enable while the
+clock is low, so the enable can come from flip-flops of the same clock and take effect at the next
+rising edge. The unit and memory gates are instantiated in the RTL, and the register gates are
+inferred by synthesis. Every gate has ``scan_en`` as its test enable, so every gated clock runs
+during scan shift and every flip-flop shifts.
+
+Unit and memory gates
+~~~~~~~~~~~~~~~~~~~~~
+
+``cdr_clock_gate`` wraps the gate. Its ports are ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``. The core holds 24 of them: six unit gates and two in each of the nine memory
+wrappers.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +113,51 @@ Every gate has ``scan_en`` as test enable, so all gated clocks run during scan s
 
 The sequencer raises a unit's enable at least one cycle before the unit's start pulse and lowers it
 after the unit's done pulse. The host side, ``cdr_mbist``, the synchronizers and the small control
-registers of the wrappers run on the ungated core clock.
+registers of the wrappers have no unit gate. Their register banks get register gates like any
+others.
+
+Register gates
+~~~~~~~~~~~~~~
+
+The kit has no flip-flop with an enable, so a register that holds its value is otherwise a
+flip-flop behind a feedback multiplexer, clocked in every cycle. The core synthesis replaces that
+multiplexer by a clock gate under these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - gate cell
+     - sg13g2_slgcp_1 only. The kit's Liberty marks both latch-based gates dont_use, and the core
+       synthesis frees sg13g2_slgcp_1 alone, so sg13g2_lgcp_1 stays barred.
+   * - smallest bank
+     - 4 registers that share an enable
+   * - registers behind one gate
+     - 16 at most, and larger banks are split
+   * - enable arrival
+     - within the enable budget of 7.8 ns (:doc:`constraints`, "Clock gate enables")
+   * - test enable
+     - ``scan_en``
+
+A register keeps its multiplexer where its bank is smaller than 4 registers, or where its enable
+arrives late or has no timing. A register gate can sit behind a unit gate. The core synthesis fails
+if it infers no gate at all. The chip synthesis reads the core's netlist with every gate in it, and
+adds no gate of its own.
+
+Synthesis builds a gate's enable from the register's whole load condition, so a synchronous clear is
+part of the enable and a closed gate never blocks it. Asynchronous resets reach the flip-flops
+directly.
+
+Synthesis ties the test enable (SCE) of every gate that it infers low. The scan stage of the layout
+flow leaves a gate whose SCE is already on the ``scan_en`` net behind the pad as it is, connects
+every gate whose SCE is on a tie-low net to that net, and stops with an error on a gate whose SCE is
+on any other net.
+
+The first core synthesis of release 2.0 inferred 633 gates in front of 4,568 register bits, of which
+25 keep a multiplexer as well. It left 210 bits ungated in banks below the minimum, and none for a
+late or untimed enable. With the 24 instantiated gates, the chip netlist holds 657 gates for its
+6,604 flip-flops. The scan stage of the same pass connected ``scan_en`` to all 633 inferred gates.
 
 Resets
 ------

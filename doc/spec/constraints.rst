@@ -3,9 +3,11 @@ Timing constraints
 
 The chip is timed in three modes, each with its own SDC in ``constraints/``. The functional clocks,
 port budgets and crossings are shared by the ``func`` and ``bist`` modes and live in
-``constraints/functional.sdc``, which both mode files source after their case analysis. The layout
-flow uses ``constraints/flow.sdc``, which adds to the functional constraints what the flow needs to
-build the scan enable tree and repair shift paths. You read every file from the project's root.
+``constraints/functional.sdc``. The bounds of the reset input live in ``constraints/reset.sdc``.
+Both mode files source the two after their case analysis. The layout flow and the chip synthesis use
+``constraints/flow.sdc``, which sources the same two files and adds what the flow needs to build the
+scan enable tree and repair shift paths. The core synthesis uses ``constraints/core_synth.sdc``
+(Core synthesis below). You read every file from the project's root.
 
 Modes
 -----
@@ -41,16 +43,24 @@ Modes
      - free
      - 1
      - ``clk_scan``
-   * - layout flow
+   * - layout flow, chip synthesis
      - ``flow.sdc``
      - 0
      - free
      - free
      - free
      - ``clk_core``, ``clk_adc``, ``clk_spi``
+   * - core synthesis
+     - ``core_synth.sdc``
+     - 0
+     - free
+     - free
+     - input of ``clk_core``
+     - ``clk_core``, ``clk_adc``, ``clk_spi``
 
 Each clock is created on its pin, so its latency through the input pad and the test clock mux
-counts. In ``scan_shift`` the tester holds ``rst_n`` high, because the reset synchronizers are
+counts. In the core synthesis the same commands create each clock on the core's port, behind its
+multiplexer. In ``scan_shift`` the tester holds ``rst_n`` high, because the reset synchronizers are
 bypassed in scan mode and ``rst_n`` reaches every flip-flop directly.
 
 Clocks
@@ -159,6 +169,7 @@ Crossings and asynchronous inputs
 
 Every path between functional clocks, and every asynchronous input, is bounded by
 ``set_max_delay -ignore_clock_latency`` of one core period (9.574 ns) with ``set_false_path -hold``.
+The two bounds of ``rst_n`` stand in ``reset.sdc``, and the others in ``functional.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -203,4 +214,55 @@ Layout flow constraints
 ``flow.sdc`` selects the functional clocks and leaves ``scan_en`` and ``test_mode`` free, so that
 the flow builds and times the ``scan_en`` tree and sees shift paths. ``scan_en`` and ``scan_in`` get
 an input delay of 3.83 ns against ``clk_core``, the shift budget of 16 ns in 40 ns scaled to the core
-period. ``test_mode`` is bounded like a crossing. Synthesis reads the same file.
+period. ``test_mode`` is bounded like a crossing. The chip synthesis reads the same file.
+
+Core synthesis
+--------------
+
+The core is synthesized on its own, with its clocks at its ports, so that synthesis can gate its
+registers (:doc:`clocks`, "Register gates"). ``core_synth.sdc`` holds ``scan_mode`` at 0, sources
+``functional.sdc`` and differs from the flow constraints in these points:
+
+* ``rst_n`` is timed as a plain input of ``clk_core`` with an input delay of 0, and ``reset.sdc``
+  is not read. Synthesis keeps the multiplexer of every enable whose registers are reset over a path
+  with a timing exception, and the bounds of ``rst_n`` are such exceptions. They apply to the layout
+  and to sign-off.
+* ``scan_mode`` gets an input delay of 0 against ``clk_core``, although case analysis holds it at 0.
+  It selects every reset bypass, and synthesis gates no register whose reset an untimed input
+  reaches.
+* ``test_mode`` is bounded like a crossing, as in the flow.
+* Every output loads 0.01 pF, because the core's outputs drive the core-side pins of the pads and
+  not the board.
+* ``set_clock_gating_check -setup 1.3`` holds every inferred gate's enable to its budget (next
+  section).
+
+Clock gate enables
+------------------
+
+The latch of a gate closes at the rising edge of its clock. The gate sits above its sinks in the
+tree, so its clock arrives earlier than theirs by its own delay and that of any buffer below it. An
+enable launched by a flip-flop of the same tree therefore has less than a period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - core clock period
+     - 9.574
+   * - setup uncertainty
+     - -0.3
+   * - gate clock to sinks, 16 flip-flops or fewer on the kit's one gate size
+     - -0.7
+   * - setup of the gate (Liberty)
+     - -0.2
+   * - 5% OCV on the data path and on both clock paths
+     - -0.6
+   * - enable budget, clock-to-output included
+     - 7.8
+
+In the core synthesis the clocks are ideal, so the gating check's setup of 1.3 ns stands for the
+gate-to-sink delay and the OCV. The gate's own setup comes from its Liberty, and the uncertainty from
+``functional.sdc``. An enable that misses the budget keeps its multiplexer. Banks above 16
+registers are split to 16 or fewer in any case. The mode files set no gating check of their own.
+Sign-off times setup and hold of every gate's enable in every mode and corner.

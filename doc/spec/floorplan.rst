@@ -27,12 +27,21 @@ Each side of the die adds the same depth to the core:
    * - total per side
      - 365
 
-The die side is therefore the core side plus 730 um. Until RTL freeze the core is a provisional
-2,000 um square (die 2,730 um), which rows and sites snap to 1,999.68 x 1,995.84 um. At freeze you
-set ``core_side`` from the measured cell area after the clock tree and repair, so that cells and
-macros fill 56% of the core. The macros cover 1,200,709 um2. The east edge needs 21 pads of 80 um
-(1,680 um) of the 2,090 um between its corner cells at the provisional size, so the die is
-core-limited.
+The die side is therefore the core side plus 730 um. The core side is set at each RTL freeze from
+the placed design, so that cells and macros fill 56% of the core (the specification, "RTL freeze
+and the frozen outline"). Release 2.0 has ``core_side`` 1,882.56 um in the settings and a die of
+2,612.56 um square.
+
+The floorplan starts the core on the site and row grid lines at or below 365 um, at (364.80,
+362.88) um, and builds 3,922 sites by 498 rows, 1,882.56 x 1,882.44 um. The floorplan and
+utilization checks measure the core by its rows. Release 1.x snapped the corner up instead and lost
+one site column and one row, which a first layout of 2.0 repeated (run r20).
+
+The east edge needs 21 pads of 80 um (1,680 um) of the 1,972.56 um between its corner cells, so the
+die is core-limited. The four capture banks and their channels take 1,786.56 um of the south edge,
+about 1,830 um with their clearance at both ends, so the macro arrangement below holds on this
+outline. The pads keep the count, sides, order and names of release 1.x, and the floorplan, pin
+placement and supply grid are built by the same scripts on the new outline.
 
 Pad ring
 --------
@@ -169,6 +178,13 @@ synchronizer stage) is moved away from the tail. Chain ``i`` runs from ``scan_in
 ``scan_out[i]``, and the tie cell that held ``scan_out[i]`` low in the RTL is removed. Placement
 repair then builds the buffer tree of ``scan_en``.
 
+The tail reaches its pad through an AND gate with ``scan_mode`` (``scan_out_gate0`` to
+``scan_out_gate5``, sg13g2_and2_1), so ``scan_out`` stays at 0 outside scan mode, as the interface
+guide states. Release 1.x wired the tail straight to the pad, and five of the six outputs toggled
+with their chain's last flip-flop in operation. In the peak workload's window they took 4.35 of the
+4.36 mW of the pads (run r18). The floorplan check fails a chain whose ``scan_out`` is not held
+low this way.
+
 Because the chains follow location, they cross between the core, ADC and SPI domains. The three
 test clock muxes put every flip-flop on ``scan_clk`` during shift, but the branches of the three
 trees differ, so shift hold between domains must be repaired after the clock tree, against the
@@ -178,11 +194,23 @@ Clock tree
 ----------
 
 The clock tree stage builds one tree for each clock source. The tree of ``clk_core`` reaches every
-register of the core clock, the clock gates of the units, and behind the gate of each memory wrapper
-the macro's A_CLK and A_BIST_CLK pins and the read data register at the macro's pins. ``clk_adc``
-and ``clk_spi`` get trees of their own. ``scan_clk`` is buffered from its pad to the three test
-clock multiplexers, so in scan mode it drives all three trees. The kit's fanout limit of 8 holds on
-clock nets too, so no leaf buffer drives more than 8 clock pins, and the skew is bounded at 0.25 ns.
+register of the core clock, every clock gate, and behind the gate of each memory wrapper the macro's
+A_CLK and A_BIST_CLK pins and the read data register at the macro's pins. ``clk_adc`` and
+``clk_spi`` get trees of their own. ``scan_clk`` is buffered from its pad to the three test clock
+multiplexers in the chip top, so in scan mode it drives all three trees. The kit's fanout limit of
+8 holds on clock nets too, so no leaf buffer drives more than 8 clock pins, and the skew is bounded
+at 0.25 ns.
+
+The register gates that synthesis inferred are placed like any other cell, and the placer puts each
+one beside its flip-flops. Every gated net gets a tree of its own below its gate. The tree builder
+can leave the flip-flops of a small bank on the gate's output with no buffer, and sign-off fails a
+clock net without a tree. The stage therefore inserts one buffer on every gated net of flip-flops
+that the tree builder left without one.
+
+SRAM inputs ask for over 1 ns of hold, and the SRAM reads are the longest paths. The stage therefore
+moves the macro gate of each memory wrapper up the ``clk_core`` tree by three levels
+(``sram_clock_lift``), so that the SRAM samples its inputs and launches its read data earlier than
+the flip-flops around it.
 
 After the tree the stage reads the constraints again with ``::clock_tree_built`` set to 1 and
 propagated clocks, so that port budgets that count from the mean clock arrival follow the tree.
@@ -287,8 +315,9 @@ views and the previous stage's result in ``build/flow/stamps``, and rewrites it 
      - Script
      - Result in ``build/flow/``
    * - ``synth``
-     - synthesis script in ``tools/``
-     - ``synth/netlist.v``, cell counts in ``synth/count.txt``
+     - synthesis scripts in ``tools/``, the core first and then the chip
+     - ``synth_core/netlist.v`` (the core with its clock gates), ``synth/netlist.v`` (the chip),
+       cell counts in ``synth/count.txt``
    * - ``floorplan``
      - ``flow/floorplan.tcl``
      - ``floorplan/floorplan.odb`` and ``.def``
@@ -329,8 +358,15 @@ views and the previous stage's result in ``build/flow/stamps``, and rewrites it 
 ``make flow`` stops at placement repair. ``make final`` continues from there, and ``make signoff``
 rebuilds whatever changed and runs ``signoff run signoff/cdr_seek.toml --out build/signoff/full``
 followed by the floorplan check, the equivalence check and the project's own checks. The route
-stage always runs on 8 threads (``route_threads`` in the settings), whatever thread count the make
-call gives.
+stage always runs on the 4 threads of ``route_threads`` in the settings, whatever thread count the
+make call gives.
+
+The ``synth`` target runs synthesis twice. The core synthesis reads every file of ``rtl/`` but
+``cdr_seek_chip.v`` and infers the register gates. The chip synthesis reads ``cdr_seek_chip.v``,
+``cdr_clock_mux.v`` and the core's netlist, and gates nothing further. ``make equivalence``
+follows the same split, each step with the hints of its own synthesis run. It proves the core's RTL
+equal to the core's netlist, and then the chip's RTL, holding that core netlist, equal to the last
+netlist of the layout.
 
 Floorplan check
 ---------------
