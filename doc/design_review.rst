@@ -305,3 +305,114 @@ with its fix taken out by a deliberate fault patch (``p1_unfixed.patch``, ``p2_u
        until its watchdog. 1.1 RTL: both pass, irq 140 ns after the reset write's last SCK edge at
        the top level and channel_done 8 cycles after the reset lands in the unit run. With
        ``p2_unfixed.patch`` the top-level run fails as on 1.0.
+
+Release 2.0 plan
+----------------
+
+The plan for release 2.0 (register clock gating on an outline set again at its RTL freeze) was read
+by one reviewer with no part in it, given only the requirements and the plan. Four findings came
+back, and the plan was changed for three of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 42
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and result
+   * - G1
+     - The outline rule read with the 0.71 mm2 estimate as the placed area gives a 1,847 um core,
+       and the tree and repair cells would take the routed design to about 59.5%.
+     - serious as reported, not confirmed
+     - The rule names the area after placement repair, as 1.x was sized.
+     - The floorplan check on the placed design: 56.0% of the core's rows (pass). The utilization
+       check on the routed design: 56.83% (pass, run r21). A first layout, whose floorplan lost a row
+       and a site column of the rounded core, came to 57.01% (run r20, see G6).
+   * - G2
+     - The SRAM power reported for the workload's window lies far below what the SRAM accesses draw
+       at the kit's energies (about 21 mW against 13.14 mW).
+     - serious
+     - The power analysis counts each SRAM's accesses in the window and finds the cause before any
+       lever is judged.
+     - The power analysis of release 1.1 in the run table (run r18).
+   * - G3
+     - Both latch gates are dont_use in the kit's Liberty, so synthesis would infer none.
+     - minor
+     - The core synthesis frees sg13g2_slgcp_1 alone for gating, and its make rule fails when the
+       synthesis counts no gate.
+     - First core synthesis: 633 gates for 4,568 flip-flops. With a minimum bank of 100,000 bits
+       the rule stopped with "no clock gate inferred".
+   * - G4
+     - With one gate size, a 32-bit bank gives 0.63 to 0.70 ns from clock to gated clock, so an
+       enable has about 7.8 ns, not 8.2.
+     - minor
+     - The budget is 7.8 ns, and no gate drives more than 16 flip-flops.
+     - The enable arrives at the gate's GATE pin, whose Liberty setup check is part of sign-off's
+       setup items. Every mode and corner passed, worst +0.301 ns on an output (run r20).
+
+The changed plan, with the lines of the specification that implement it, was then read once more by
+one reviewer with no part in it, again given only the requirements and the plan. Six findings came
+back, three marked serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 7 22 42
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and result
+   * - G5
+     - The 7.8 ns budget counts one gate driving its flip-flops, but the gated nets get buffers and
+       590 of the 657 gates sit behind a unit or memory gate, so an enable can lose more than
+       0.7 ns to the clock tree. Synthesis checks the gates with ideal clocks.
+     - serious
+     - None in the plan. Layout timing with the built trees is the measure, and no budget per
+       level of gating has been set.
+     - Sign-off's setup items after routing (GATE pins included) passed in every mode and corner
+       (run r20). No report of the gates' own slack was written, so the margin at the gates alone is
+       not known.
+   * - G6
+     - The 56% at freeze and the 57% bound are taken on different bases (the square core and the
+       rows), and the growth of the tree with 633 more gated nets is not budgeted. The reviewer
+       expected 57.0 to 57.2% when routed.
+     - serious
+     - Applied in part. The floorplan now builds the whole rounded core, 3,922 sites by 498 rows, so
+       the 56% at freeze and the 57% bound are both taken on the same rows. The outline rule itself
+       is unchanged, so the growth of the tree is still not budgeted.
+     - The first routed layout on an inward-snapped core (3,921 sites by 497 rows) came to 57.01%
+       (fail, run r20). On the whole core the routed design came to 56.83% (pass, run r21). The tree
+       and hold repair added 3.7% to the placed cell area, against 2.6% in 1.x. The recording run r22
+       has the figure of the released layout.
+   * - G7
+     - The power goal is set before the SRAM gap is understood, and IR drop and current density are
+       judged at 1.25 times a power that may be too low.
+     - serious
+     - The power analysis of release 1.1 explains the gap before any lever is judged.
+     - The power analysis of release 1.1 (run r18).
+   * - G8
+     - Gated clock nets do not exist in the RTL, so their activity must come from a simulation of
+       the netlist.
+     - minor
+     - Sign-off's power check takes the activity of every pin from a simulation of the final
+       netlist.
+     - The power check's list of pins without activity is empty: every pin of the final netlist,
+       gated clock nets included, has activity from the simulation (runs r21 and r22).
+   * - G9
+     - An enable that depends on an asynchronous test input could give a gate a short pulse.
+     - minor
+     - ``test_mode`` reaches the logic only through its two-flop synchronizer, as the clocking
+       section states.
+     - Sign-off's crossing check passed (runs r21 and r22). No trace of each gate's enable cone
+       was made.
+   * - G10
+     - The scan stage's rule for test enables, as first written in the specification, would stop on
+       the 24 gates of 1.x, which are already on ``scan_en``.
+     - minor
+     - The stage leaves a gate on ``scan_en`` as it is, connects a tied-low one and stops on any
+       other.
+     - Scan stage: 633 gates connected. The floorplan check reaches 7,261 of 7,261 enable pins from
+       ``scan_en`` (6,604 flip-flops and 657 gates).
