@@ -1,6 +1,10 @@
 Release 1.1 ECO
 ===============
 
+This document describes how release 1.1 is built from its own commit, 56c2b7f. From release 2.0 on,
+the 1.1 patch is part of ``rtl/``, ``tb/``, ``tests/`` and ``design.json``, and the ECO's files and
+make targets named below exist only in that commit and the ones before it.
+
 Release 1.1 is release 1.0's routed layout with a functional patch that fixes P1 and P2 of the design
 review. Release 1.0 stays as it was signed off: ``rtl/``, ``tb/``, ``tests/``, the flow scripts and
 ``signoff/cdr_seek.toml`` are those of commit ea9c6ea, and ``make signoff-1.0`` still signs it off.
