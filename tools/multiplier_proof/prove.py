@@ -100,6 +100,20 @@ def drop_outputs(path, top, names):
     open(path, "w").write(text[:header.start(1)] + port_list + ");" + body)
 
 
+# Name each register's output net after its register
+# The chip synthesis reads the core's netlist and keeps register cell names, but not the names of the nets
+# that their Q pins drive, and the cut finds a word and its inputs by those net names.
+def name_register_outputs(source, target):
+    text = open(source).read()
+    renames = {}
+    for match in re.finditer(r"\\(\S+?)\$_[A-Z0-9_]+_\s*\((?:[^;]*?)\.Q\(\s*([\w$]+)\s*\)", text):
+        renames[match.group(2)] = match.group(1)
+    text = re.sub(r"(?<![\w$\\.])([A-Za-z_][\w$]*)(?![\w$])",
+                  lambda token: f"\\{renames[token.group(1)]} " if token.group(1) in renames else token.group(1), text)
+    open(target, "w").write(text)
+    return len(renames)
+
+
 # Count the cells of a cone
 def count_cells(path):
     return len(re.findall(r"^  (?!input|output|wire|assign)[\w$\\]+\s+(?:#\(|\\?\S+\s*\()", open(path).read(), re.M))
@@ -151,7 +165,10 @@ def main():
     libraries = args.lib + args.pad_lib
     flop_names = flop_cells(args.lib)
     flops = " ".join([f"t:{cell}" for cell in flop_names] + ["%u"] * (len(flop_names) - 1))
-    sides = [("golden", reference, True, "t:$*dff*"), ("candidate", os.path.realpath(args.netlist), False, flops)]
+    candidate = os.path.join(work, "candidate.v")
+    named = name_register_outputs(os.path.realpath(args.netlist), candidate)
+    print(f"multipliers: {named} register outputs of the netlist named after their registers", flush=True)
+    sides = [("golden", reference, True, "t:$*dff*"), ("candidate", candidate, False, flops)]
     for side, design, icells, flop_select in sides:
         print(f"multipliers: cutting {len(words)} cones from the {side} {design}", flush=True)
         script = os.path.join(work, f"{side}.ys")
