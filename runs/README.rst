@@ -190,3 +190,57 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean (main deck and density)
      - 856,863 (56.82% of the frozen core with the macros)
      - :doc:`r17_release_signoff_1_1`
+   * - r18
+     - 0e9f8a8
+     - power analysis of release 1.1 on run r16's layout and sign-off output
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r18_power_analysis_1_1`
+   * - r19
+     - 45ddf96 to 1fadffc
+     - release 2.0: first synthesis with register clock gates, placement repair on the 1.x outline,
+       outline at the RTL freeze
+     - +0.958 (placement repair)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 783,425 (54.8% of the 1.x core with the macros)
+     - :doc:`r19_gating_synthesis_freeze`
+   * - r20
+     - 417bfe8 to 8709a9e
+     - release 2.0: four layouts on the new outline, partial sign-off runs
+     - -0.187 (A) to +0.301 (B)
+     - \-
+     - +0.045 (B, fast)
+     - none
+     - 1 router violation at a supply pad
+     - 813,250 (layout C, 56.83%)
+     - :doc:`r20_first_layouts_2_0`
+   * - r21
+     - a364188, clean clone
+     - release 2.0, layout C: full flow and sign-off with ``--record``, stopped during the extra DRC
+       rules once the hand-off check had found five dangling tree buffers; every check that had ended
+       passed, LVS 26 of 26
+     - passed
+     - 0.00
+     - passed
+     - none
+     - density and well decks clean; the main deck had not finished
+     - 813,250 (56.83%)
+     - :doc:`r20_first_layouts_2_0`
+   * - r22
+     - f1a366f, clean clone
+     - release 2.0: full flow, full sign-off with ``--record`` (extra DRC rules), own checks; hand-off
+       views, pad list and grid report afterwards
+     - +0.349 (func and bist, slow)
+     - 0.00
+     - +0.067 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean with the extra rules
+     - 813,366 (56.83% of the core with the macros)
+     - :doc:`r22_record_signoff_2_0`
