@@ -1,31 +1,30 @@
 Hand-off notes
 ==============
 
-The CDR seek chip is a 2,635.12 um square die in IHP SG13G2 with 55 pads. Its flat core of
+The CDR seek chip is a 2,612.56 um square die in IHP SG13G2 with 55 pads. Its flat core of
 standard cells and nine SRAMs runs at 104.448 MHz (9.574 ns) from the ``clk`` pin, and a host reads
 its results over SPI. These notes are for the teams that take the chip on: package and board, test,
 and the next design team.
 
-Every figure below names the run that gave it. The current release is 1.1, commit 56c2b7f: release
-1.0's routed layout with a functional ECO that fixes faults P1 and P2 of the design review
-(``doc/eco.rst``). Run r16 built its layout from a clean clone, signed it off (SIGNOFF PASS) and then
-built, repeated and checked the hand-off views of release 1.1 with ``make handoff-1.1``; run r17
-signed the same layout off on the release bars. The pads, pins, outline, supply grid and clock tree
-are those of release 1.0, so the package, board and test notes below hold for both releases.
-Release 1.0 is commit ea9c6ea, signed off by run r12; r10 built and checked its views first, and
-figures of r10 and r12 below are release 1.0's where no 1.1 run is named.
+Every figure below names the run that gave it. The views described here are those of release 2.0's
+layout from the recording run r22 (commit f1a366f), built with ``make handoff-repeat handoff-check
+handoff-check-cases`` from that run's final layout and sign-off parasitics, and listed in
+``handoff/manifest.txt``. Release 2.0 has a smaller die than 1.x (2,612.56 um against 2,635.12 um),
+so pad and bond pad positions differ, while the count, sides, order, names, cells and supplies of the
+pads are those of release 1.1 (``doc/pad_list.rst``). Where a section below names a run of release
+1.0 or 1.1 (r10 to r17), its figure is that release's and was not taken again for 2.0. Releases 1.0
+and 1.1 are built from their own commits, ea9c6ea and 56c2b7f.
 
 Views
 -----
 
-``make handoff-1.1 HANDOFF_RUN=rNN`` builds every view of release 1.1 afresh into ``build/handoff``
-from the ECO's final layout in ``build/eco/final`` and from the parasitics of its sign-off run in
-``build/signoff/eco``, builds them a second time to compare, and checks them. ``make handoff`` alone
-builds the views of release 1.0 from ``build/flow/final``. The views themselves are not kept in the
-repository. To build the views of another layout, give its final folder and the
-parasitics of its sign-off run (see `Building and checking the views`_). ``handoff/manifest.txt``
-lists each file with its SHA-256 and the command that made it, so that you can rebuild the views
-and compare.
+``make handoff-repeat HANDOFF_RUN=rNN`` builds every view afresh into ``build/handoff`` from
+``build/flow/final`` and from the parasitics of the sign-off run in ``build/signoff/full``, and builds
+them a second time to compare. ``make handoff-check handoff-check-cases`` then reads them as their
+consumers would. The views themselves are not kept in the repository. To build the views of another
+layout, give its final folder and the parasitics of its sign-off run (see `Building and checking the
+views`_). ``handoff/manifest.txt`` lists each file with its SHA-256 and the command that made it, so
+that you can rebuild the views and compare.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +36,7 @@ and compare.
      - the layout with seal ring and metal fill, top cell ``cdr_seek_chip``
      - a copy of the flow's final GDS
    * - ``lef/cdr_seek_chip.lef``
-     - abstract of the chip as a block of 2,635.12 x 2,635.12 um: the 39 signal pins on TopMetal1
+     - abstract of the chip as a block of 2,612.56 x 2,612.56 um: the 39 signal pins on TopMetal1
        and the 16 supply bond pads on TopMetal2, with obstructions on Metal1 to TopMetal2
      - ``write_abstract_lef`` on the final database
    * - ``netlist/cdr_seek_chip.v``
@@ -80,8 +79,6 @@ Building and checking the views
 
    * - Command
      - What it does
-   * - ``make handoff-1.1``
-     - runs ``handoff-repeat``, ``handoff-check`` and ``handoff-check-cases`` on release 1.1's layout
    * - ``make handoff``
      - builds every view and the manifest
    * - ``make handoff HANDOFF_SPEF_SOURCE=extract``
