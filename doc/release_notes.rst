@@ -1,6 +1,92 @@
 Release notes
 =============
 
+Version 2.0
+-----------
+
+Version 2.0 of the CDR seek chip is a new base on release 1.1's RTL and bench. It gates the clocks
+of registers that hold, holds ``scan_out`` at 0 outside scan mode, and sets its outline again from
+56% utilization at its own RTL freeze. It is not released yet: the recording run r22 (a clean clone of commit f1a366f) gave SIGNOFF PASS, and every own check passed but the multiplier proof, while the release run had not ended when these notes were written. Figures below come from run r22 unless another run is named.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Release 1.1
+     - Release 2.0
+   * - register clock gates (sg13g2_slgcp_1, test enable ``scan_en``)
+     - 24, instantiated for units and memories
+     - 657: the same 24 and 633 inferred by synthesis for 4,568 of the 6,604 flip-flops, banks of 4 to
+       16 registers
+   * - ``scan_out`` in operation
+     - the tail flip-flop of each chain, toggling
+     - held at 0 by an AND gate with ``scan_mode``, as the interface guide states
+   * - test clock multiplexers
+     - inside ``cdr_seek_core``
+     - in the chip top, so that the core can be synthesized with its clocks at its ports
+   * - power in the peak workload's window, slow corner
+     - 48.98 mW (run r16)
+     - 36.86 mW (run r22), limit 45.0 mW
+   * - core and die
+     - 1,905.12 um core, 2,635.12 um die
+     - 1,882.56 um core (3,922 sites by 498 rows), 2,612.56 um die
+   * - routed utilization of the core
+     - 56.82%
+     - 56.83%
+
+The pads keep their count, sides, order, names, cells and supplies. Only their positions follow the
+smaller die (``handoff/pad_list.csv``, ``doc/pad_list.rst``). Pins, registers, the bench and its
+vector files are those of release 1.1.
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+* Timing: worst setup slack +0.349 ns (the ``bist_fail`` output, func and bist, slow corner), worst
+  hold slack +0.067 ns (fast corner), in all three modes at three corners. Each gate's enable check at
+  its GATE pin is part of these setup items.
+* Power and grid: 36.86 mW in the peak workload's window, static drop 0.362% at 1.25 times that power
+  against 2%, worst supply current density 33.9% of 70% of the LEF limit, and the worst via 55.9% of
+  that share read per um2 of cut (``doc/grid_report.rst``).
+* Layout: 56.83% of the core routed; LVS 26 of 26; DRC with the kit's main deck, extra rules and
+  density rules clean.
+* Function: the locked bench of release 1.1 on the RTL and, in sign-off's gate simulation, on the
+  synthesized and final netlists; 97.03% line and 96.24% branch coverage; 26 of 30 and 18 of 20
+  mutants caught, the same six survivors as in 1.x; 21 planted faults caught, P1 and P2 among them;
+  the final netlist proved equal to the synthesized one and matched to the RTL by sign-off.
+* Own checks: equivalence of the final netlist in two steps with the synthesis hints, scan shift
+  through all six chains with every gate's test enable on ``scan_en``, four-state reset, IR drop and
+  current density at 1.25 times the power, utilization, clock trees with every gated group, the gated
+  groups' planted bad case, gate-level BIST of each memory, the pad list, its cases and its comparison
+  with release 1.1. The multiplier proof failed (see Known limits).
+* Hand-off views built twice and equal, with their consumer check and its planted faults, from run
+  r22's layout and parasitics (``handoff/manifest.txt``).
+
+Known limits
+~~~~~~~~~~~~
+
+* Sign-off's SRAM power is the timing engine's reading of the macros' conditional power, which
+  weighs their pins as if independent. Counted by accesses at the kit's energies, the SRAMs take
+  about 7.5 mW more in the window, and release 2.0 would draw about 44.9 mW, just inside the limit
+  (runs r18 and r22).
+* The enable budget of 7.8 ns is checked by sign-off's setup check at each gate's GATE pin. No report
+  of the gates' own margin was written, and no budget per level of gating was set (design review G5).
+* The outline rule does not budget the growth of the clock tree: the tree and hold repair added 3.7%
+  to the placed cell area, against 2.6% in release 1.x, and the routed design came to 56.83% of the
+  57% bound (design review G6).
+* The multiplier proof cuts each multiplier word's cone at registers and compares it with the RTL's.
+  It found none of its words at first, since the chip synthesis drops the names of the nets that
+  registers drive. With those nets named after their registers (commit f7019ed), it proved 20 of the 21 words on run r22's
+  final netlist and left ``u_core.u_loader.product`` inconclusive, so the check still fails. The equivalence check of
+  the whole final netlist, with the gating hints, proved the same registers.
+* The routed ECO stage copies its input database when it changes nothing, and the copy keeps the input's
+  date, so a second ``make`` in the same build folder runs that stage and the GDS again.
+* Unchanged from release 1.1: six mutants survive in sign-off's count, the top-level bench covers a loss
+  of lock only in the beacon search, the gate-level BIST runs without delays, and no ATPG patterns
+  exist.
+
 Version 1.1
 -----------
 
