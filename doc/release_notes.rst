@@ -6,7 +6,9 @@ Version 2.0
 
 Version 2.0 of the CDR seek chip is a new base on release 1.1's RTL and bench. It gates the clocks
 of registers that hold, holds ``scan_out`` at 0 outside scan mode, and sets its outline again from
-56% utilization at its own RTL freeze. It is not released yet: the recording run r22 (a clean clone of commit f1a366f) gave SIGNOFF PASS, and every own check passed but the multiplier proof, while the release run had not ended when these notes were written. Figures below come from run r22 unless another run is named.
+56% utilization at its own RTL freeze. It is not released yet: the recording run r22 (a clean clone of commit f1a366f) gave SIGNOFF PASS, and every own check passed but the multiplier proof. The release run r23 from the same commit gave
+SIGNOFF PASS on the release bars, its figures equal to r22's; its own checks had not ended when these
+notes were written. Figures below come from run r22 unless another run is named.
 
 What changed
 ~~~~~~~~~~~~

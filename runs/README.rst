@@ -244,3 +244,14 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean with the extra rules
      - 813,366 (56.83% of the core with the macros)
      - :doc:`r22_record_signoff_2_0`
+   * - r23
+     - f1a366f, clean clone
+     - release 2.0: full flow, full sign-off with ``--release`` against r22's figures; own checks not
+       ended at the time of the record
+     - +0.349 (func and bist, slow)
+     - 0.00
+     - +0.067 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean (main deck and density)
+     - 813,366 (56.83%)
+     - :doc:`r23_release_signoff_2_0`

@@ -327,7 +327,6 @@ Every own check of ``make signoff`` passed on the final netlist and DEF but the 
 What was not run
 ----------------
 
-The release bars were not applied here; the release run r23 from the same commit had not ended
-when this record was written. No report of each gate's own enable margin was written.
+The release bars were not applied here; the release run r23 from the same commit applied them. No report of each gate's own enable margin was written.
 The hand-off views were built from this run's layout and parasitics afterwards (see the hand-off
 notes).

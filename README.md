@@ -18,7 +18,7 @@ and result RAMs on the west edge, and the pad ring with bond pads.
 
 | Release | Commit | Sign-off | What it is |
 |---|---|---|---|
-| 2.0 | f1a366f (runs r22, r23) | recording run r22: **SIGNOFF PASS**; not released (see below) | register clock gating and ``scan_out`` held low outside scan mode, on an outline set again at its RTL freeze |
+| 2.0 | f1a366f (runs r22, r23) | **SIGNOFF PASS** on the release bars, run r23; recording run r22 also SIGNOFF PASS; not released, one own check fails (see below) | register clock gating and ``scan_out`` held low outside scan mode, on an outline set again at its RTL freeze |
 | 1.1 | 56c2b7f | **SIGNOFF PASS** on the release bars, run r17; recording run r16 also SIGNOFF PASS | release 1.0's routed layout with a functional ECO that fixes P1 and P2 |
 | 1.0 | ea9c6ea | **SIGNOFF PASS** on the release bars, run r12; recording run r13 | the first release; has the known faults P1 and P2 |
 
@@ -29,7 +29,9 @@ the multiplier proof (`make check-multipliers`) found none of its register words
 because the chip synthesis no longer keeps the names of the nets that registers drive, and `make signoff`
 therefore ended with a failure. The proof's script now names those nets after their registers
 (commit f7019ed), and its rerun on r22's final netlist proved 20 of the 21 words and left `u_core.u_loader.product` inconclusive, so the check still fails and stands on the pending list; the equivalence check of the whole final netlist, with the synthesis hints, proves that word too. The release run r23
-(`--release`, from a clean clone of the same commit f1a366f with r22's `runs/signoff.csv`) was started and had not ended when this commit landed, so its result is not known.
+(`--release`, from a clean clone of the same commit f1a366f with r22's `runs/signoff.csv` copied in)
+gave **SIGNOFF PASS** on the release bars (30 passed, its 20 recorded figures equal to r22's;
+`runs/r23_release_signoff_2_0.rst`). Its own checks had not ended when this commit landed.
 
 Closed in release 2.0: the power goal (36.86 mW in the peak workload's window against at most 45.0, from
 48.98 mW in release 1.1), register clock gating by synthesis (633 gates for 4,568 of 6,604 flip-flops),
@@ -37,7 +39,7 @@ Closed in release 2.0: the power goal (36.86 mW in the peak workload's window ag
 2,612.56 um die, 56.83% routed), sign-off with setup and hold met in every mode and corner, IR drop and
 current density at 1.25 times the new power, DRC with the extra rules and density rules, LVS, the
 hand-off views with their consumer check, pad list and grid report (run r22), and the plan's review
-(G1 to G10 in `doc/design_review.rst`). Open: the release run; the multiplier proof's last word; a `make signoff` from a clean clone of a commit
+(G1 to G10 in `doc/design_review.rst`). Open: the own checks of the release run; the multiplier proof's last word; a `make signoff` from a clean clone of a commit
 with the fixed proof; the release notes of 2.0 describe the state, not a release.
 Known weaknesses: sign-off's SRAM power reads the macros' conditional power as if their pins were
 independent, and counted by accesses the chip would draw about 44.9 mW, just inside the goal (runs r18,
