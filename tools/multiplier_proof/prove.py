@@ -34,6 +34,25 @@ def flop_cells(libraries):
     return sorted(cells)
 
 
+# Find the integrated clock-gate cells of the libraries
+def clock_gate_cells(libraries):
+    cells = set()
+    for path in libraries:
+        cell = None
+        for line in open(path, errors="replace"):
+            match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", line)
+            if match:
+                cell = match.group(1)
+            elif cell and re.match(r"\s*clock_gating_integrated_cell\s*:", line):
+                cells.add(cell)
+    return cells
+
+
+# Count the instances of some cells in a cone
+def count_instances(path, cells):
+    return sum(1 for name in re.findall(r"^\s*([\w$]+)\s+\\?\S+\s*\(", open(path).read(), re.M) if name in cells)
+
+
 # Escape the brackets that Yosys reads as sets
 def pattern(word):
     return re.sub(r"([\[\]])", r"\\\1", word)
@@ -164,6 +183,7 @@ def main():
     # Cut the cones of both designs
     libraries = args.lib + args.pad_lib
     flop_names = flop_cells(args.lib)
+    gate_names = clock_gate_cells(args.lib)
     flops = " ".join([f"t:{cell}" for cell in flop_names] + ["%u"] * (len(flop_names) - 1))
     candidate = os.path.join(work, "candidate.v")
     named = name_register_outputs(os.path.realpath(args.netlist), candidate)
@@ -217,6 +237,11 @@ def main():
         shutil.copy(args.pads, os.path.join(folder, "in", "pads.v"))
         clocks = [clock for clock in args.clock if clock in inputs]
         holds = [hold for hold in args.hold if hold in inputs]
+        # A word behind clock gates that synthesis inferred (gates of the candidate beyond those that the RTL
+        # instantiates) is compared with each gate read as the enable of its flip-flops; the gates' own behaviour
+        # is left to the equivalence check of the whole netlist
+        gates = count_instances(os.path.join(folder, "in", "candidate.v"), gate_names)
+        gates -= count_instances(os.path.join(folder, "in", "golden.v"), gate_names)
         job = [
             "input_paths:",
             "  - ['in/golden.v', 'in/pads.v']",
@@ -228,6 +253,7 @@ def main():
             "coarse_cells: true",
             "clock: [" + ", ".join(f"'{clock}'" for clock in clocks) + "]",
             "control_rule: off",
+        ] + (["clock_gates: as_enables"] if gates > 0 else []) + [
             "constants: {" + ", ".join(f"{hold}: 0" for hold in holds) + "}",
             f"threads: {args.threads}",
             f"budget_wall_s: {args.budget}",
@@ -253,9 +279,10 @@ def main():
             result = "FAIL"
         stores = report.get("counted", {}).get("stores", ["-", "-"])
         cells = [count_cells(os.path.join(folder, "in", f"{side}.v")) for side in ("golden", "candidate")]
-        rows.append((word, width, len(inputs), cells, stores, verdict, status, seconds))
+        rows.append((word, width, len(inputs), cells, stores, gates, verdict, status, seconds))
         print(f"multipliers: {result} {word}: {width} bits, {len(inputs)} inputs, cells {cells[0]}/{cells[1]}, "
-              f"registers {stores[0]}/{stores[1]}, {verdict} (exit {status}), {seconds:.1f} s", flush=True)
+              f"registers {stores[0]}/{stores[1]}, inferred clock gates {gates}{' read as enables' if gates > 0 else ''}, "
+              f"{verdict} (exit {status}), {seconds:.1f} s", flush=True)
         if result == "FAIL":
             for line in open(os.path.join(folder, "log.txt")):
                 if "Verdict" in line or "diagnosis" in line:
@@ -263,9 +290,9 @@ def main():
 
     # Write the summary
     with open(os.path.join(work, "summary.tsv"), "w") as summary:
-        summary.write("register\tbits\tinputs\tcells\tregisters\tverdict\texit\tseconds\n")
-        for word, width, inputs, cells, stores, verdict, status, seconds in rows:
-            summary.write(f"{word}\t{width}\t{inputs}\t{cells[0]}/{cells[1]}\t{stores[0]}/{stores[1]}\t{verdict}\t{status}\t{seconds:.1f}\n")
+        summary.write("register\tbits\tinputs\tcells\tregisters\tclock_gates\tverdict\texit\tseconds\n")
+        for word, width, inputs, cells, stores, gates, verdict, status, seconds in rows:
+            summary.write(f"{word}\t{width}\t{inputs}\t{cells[0]}/{cells[1]}\t{stores[0]}/{stores[1]}\t{gates}\t{verdict}\t{status}\t{seconds:.1f}\n")
     print(f"multipliers: {bits} register bits proved in {passed} words, {time.time() - start:.0f} s in all")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
