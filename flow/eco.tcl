@@ -332,7 +332,8 @@ if {$misses == 0} {
 }
 
 # Check the result and write it
-# An unchanged design keeps the routed database as it was read, byte for byte.
+# An unchanged design keeps the routed database as it was read, byte for byte. The three outputs are then
+# dated the same second, so that make sees the stage and the files made from them as done.
 set physical [concat $bond_pad_master $corner_master $pad_fillers $fill_cells]
 write_verilog -remove_cells $physical $::env(STAGE_OUT).v
 write_def $::env(STAGE_OUT).def
@@ -344,6 +345,10 @@ if {$misses == 0} {
 } else {
     check_routing after
     write_db $::env(STAGE_OUT).odb
+}
+set written [clock seconds]
+foreach extension {odb def v} {
+    file mtime $::env(STAGE_OUT).$extension $written
 }
 
 # Judge the result
