@@ -106,6 +106,7 @@ include scripts/pad_list.mk
 include scripts/grid_report.mk
 include scripts/handoff.mk
 include scripts/power.mk
+include scripts/gate_slack.mk
 OWN_CHECKS := check-floorplan equivalence checks check-multipliers bist-gate pad-list check-pad-list-cases check-pad-list
 SIGNOFF_STATUS := build/signoff/full.status
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv, or --release for the release bars.
