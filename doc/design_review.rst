@@ -371,10 +371,14 @@ back, three marked serious.
        0.7 ns to the clock tree. Synthesis checks the gates with ideal clocks.
      - serious
      - None in the plan. Layout timing with the built trees is the measure, and no budget per
-       level of gating has been set.
+       level of gating has been set. The gate slack report (``make gate-slack``) times each gate's
+       enable on the routed layout with sign-off's parasitics and holds its arrival against the budget.
      - Sign-off's setup items after routing (GATE pins included) passed in every mode and corner
-       (run r20). No report of the gates' own slack was written, so the margin at the gates alone is
-       not known.
+       (run r20). The gate slack report on run r24's layout: worst gating setup slack +1.757 ns and
+       hold slack +0.277 ns over three modes and three corners; in func at the slow corner the latest
+       enable on ``clk_core`` arrives 6.674 ns after its launching edge, 1.126 ns inside the budget,
+       and none of the 651 gates is late. Its arrival counts from the launching register's clock pin,
+       so the tree's insertion delay ahead of the gate is not in it.
    * - G6
      - The 56% at freeze and the 57% bound are taken on different bases (the square core and the
        rows), and the growth of the tree with 633 more gated nets is not budgeted. The reviewer

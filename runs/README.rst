@@ -255,3 +255,14 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean (main deck and density)
      - 813,366 (56.83%)
      - :doc:`r23_release_signoff_2_0`
+   * - r24
+     - 52690b0, clean clone
+     - release 2.0: full flow, full sign-off with ``--record`` (extra DRC rules), every own check; gate
+       slack report and survivor kills and proofs afterwards
+     - +0.349 (func and bist, slow)
+     - 0.00
+     - +0.067 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean with the extra rules
+     - 813,366 (56.83%)
+     - :doc:`r24_record_signoff_2_0`

@@ -265,4 +265,7 @@ In the core synthesis the clocks are ideal, so the gating check's setup of 1.3 n
 gate-to-sink delay and the OCV. The gate's own setup comes from its Liberty, and the uncertainty from
 ``functional.sdc``. An enable that misses the budget keeps its multiplexer. Banks above 16
 registers are split to 16 or fewer in any case. The mode files set no gating check of their own.
-Sign-off times setup and hold of every gate's enable in every mode and corner.
+Sign-off times setup and hold of every gate's enable in every mode and corner. The gate slack
+report (``make gate-slack``) writes those figures for each gate and the enable's arrival after its
+launching edge, and fails if any enable on the core clock arrives later than 7.8 ns at the slow
+corner.
