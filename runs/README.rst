@@ -266,3 +266,14 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean with the extra rules
      - 813,366 (56.83%)
      - :doc:`r24_record_signoff_2_0`
+   * - r25
+     - 52690b0, clean clone
+     - release 2.0: one ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder, every own
+       check
+     - +0.349 (func and bist, slow)
+     - 0.00
+     - +0.067 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean (main deck and density)
+     - 813,366 (56.83%)
+     - :doc:`r25_release_signoff_2_0`
