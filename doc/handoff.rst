@@ -7,9 +7,10 @@ its results over SPI. These notes are for the teams that take the chip on: packa
 and the next design team.
 
 Every figure below names the run that gave it. The views described here are those of release 2.0's
-layout from the recording run r22 (commit f1a366f), built with ``make handoff-repeat handoff-check
-handoff-check-cases`` from that run's final layout and sign-off parasitics, and listed in
-``handoff/manifest.txt``. Release 2.0 has a smaller die than 1.x (2,612.56 um against 2,635.12 um),
+layout from the release run r25 (commit 52690b0, the release commit), built with ``make
+handoff-repeat handoff-check handoff-check-cases`` from that run's final layout and sign-off
+parasitics, and listed in ``handoff/manifest.txt``. That layout's DEF and netlist equal those of the
+recording runs r22 and r24. Release 2.0 has a smaller die than 1.x (2,612.56 um against 2,635.12 um),
 so pad and bond pad positions differ, while the count, sides, order, names, cells and supplies of the
 pads are those of release 1.1 (``doc/pad_list.rst``). Where a section below names a run of release
 1.0 or 1.1 (r10 to r17), its figure is that release's and was not taken again for 2.0. Releases 1.0
