@@ -4,11 +4,15 @@ Release notes
 Version 2.0
 -----------
 
-Version 2.0 of the CDR seek chip is a new base on release 1.1's RTL and bench. It gates the clocks
-of registers that hold, holds ``scan_out`` at 0 outside scan mode, and sets its outline again from
-56% utilization at its own RTL freeze. It is not released yet: the recording run r22 (a clean clone of commit f1a366f) gave SIGNOFF PASS, and every own check passed but the multiplier proof. The release run r23 from the same commit gave
-SIGNOFF PASS on the release bars, its figures equal to r22's; its own checks had not ended when these
-notes were written. Figures below come from run r22 unless another run is named.
+Version 2.0 of the CDR seek chip is commit 52690b0, a new base on release 1.1's RTL and bench. It
+gates the clocks of registers that hold, holds ``scan_out`` at 0 outside scan mode, and sets its
+outline again from 56% utilization at its own RTL freeze. Run r25 rebuilt it from a clean clone of
+that commit with an empty build folder (``make signoff SIGNOFF_FLAGS=--release``) and gave SIGNOFF
+PASS on sign-off's release bars, with nothing on the pending list and every own check passing. The
+recording run r24 (``--record``, with the kit's extra DRC rules) from a clean clone of the same
+commit also gave SIGNOFF PASS with every own check passing. Both built the same final DEF and
+netlist as the earlier recording run r22 (commit f1a366f), and r24 wrote the same recorded figures,
+so figures below come from run r22 unless another run is named.
 
 What changed
 ~~~~~~~~~~~~
@@ -57,14 +61,21 @@ Sign-off and checks
 * Function: the locked bench of release 1.1 on the RTL and, in sign-off's gate simulation, on the
   synthesized and final netlists; 97.03% line and 96.24% branch coverage; 26 of 30 and 18 of 20
   mutants caught, the same six survivors as in 1.x; 21 planted faults caught, P1 and P2 among them;
-  the final netlist proved equal to the synthesized one and matched to the RTL by sign-off.
+  the final netlist proved equal to the synthesized one and matched to the RTL by sign-off, where 337
+  of 21,621 compare points, bits of the multiplier words, rest on 20,000 random cycles (run r25) and
+  are proved word by word by the own multiplier proof.
 * Own checks: equivalence of the final netlist in two steps with the synthesis hints, scan shift
   through all six chains with every gate's test enable on ``scan_en``, four-state reset, IR drop and
   current density at 1.25 times the power, utilization, clock trees with every gated group, the gated
-  groups' planted bad case, gate-level BIST of each memory, the pad list, its cases and its comparison
-  with release 1.1. The multiplier proof failed (see Known limits).
+  groups' planted bad case, the multiplier proof (21 of 21 words), gate-level BIST of each memory,
+  the pad list, its cases and its comparison with release 1.1, all passing in runs r24 and r25.
+* Gate slack report on run r24's layout (``make gate-slack``, added after the release commit): worst
+  gating setup slack +1.757 ns and hold slack +0.277 ns in three modes at three corners; the latest
+  enable on the core clock arrives 6.674 ns after its launching edge, inside the 7.8 ns budget.
+* The kills and proofs of the six mutants that survive sign-off's count pass on release 2.0's RTL
+  (7 of 7, run r24's record).
 * Hand-off views built twice and equal, with their consumer check and its planted faults, from run
-  r22's layout and parasitics (``handoff/manifest.txt``).
+  r25's layout and parasitics (``handoff/manifest.txt``).
 
 Known limits
 ~~~~~~~~~~~~
@@ -73,19 +84,25 @@ Known limits
   weighs their pins as if independent. Counted by accesses at the kit's energies, the SRAMs take
   about 7.5 mW more in the window, and release 2.0 would draw about 44.9 mW, just inside the limit
   (runs r18 and r22).
-* The enable budget of 7.8 ns is checked by sign-off's setup check at each gate's GATE pin. No report
-  of the gates' own margin was written, and no budget per level of gating was set (design review G5).
+* The enable budget of 7.8 ns is judged at the gates by the gate slack report, whose arrival counts
+  from the launching register's clock pin and takes only enables launched by the gate's own clock.
+  No budget per level of gating was set (design review G5).
 * The outline rule does not budget the growth of the clock tree: the tree and hold repair added 3.7%
   to the placed cell area, against 2.6% in release 1.x, and the routed design came to 56.83% of the
   57% bound (design review G6).
-* The multiplier proof cuts each multiplier word's cone at registers and compares it with the RTL's.
-  It found none of its words at first, since the chip synthesis drops the names of the nets that
-  registers drive. With those nets named after their registers (commit f7019ed), it proved 20 of the 21 words on run r22's
-  final netlist and left ``u_core.u_loader.product`` inconclusive, so the check still fails. The equivalence check of
-  the whole final netlist, with the gating hints, proved the same registers.
-* The routed ECO stage copies its input database when it changes nothing, and the copy keeps the input's
-  date, so a second ``make`` in the same build folder runs that stage and the GDS again.
-* Unchanged from release 1.1: six mutants survive in sign-off's count, the top-level bench covers a loss
+* The multiplier proof reads the clock gates that synthesis inferred as the enables of their
+  flip-flops, so the gates' own behaviour is proved only by the equivalence check of the whole final
+  netlist. The first recording run r22 failed that proof, which then found none of its words in the
+  gated netlist and later left one word inconclusive. Commits f7019ed and c09e02a fixed the proof.
+* In runs r22 and r23 the routed ECO stage kept its input's date when it changed nothing, so a second
+  ``make`` ran the stage and the GDS again. Commit 52690b0 dates the stage's outputs when it writes
+  them.
+* The own checks of ``make signoff`` write the pad list into ``doc/pad_list.rst`` and
+  ``handoff/pad_list.csv`` of the checkout. The list has no run name there, so a sign-off run leaves
+  the committed ``doc/pad_list.rst`` changed in its header lines, while ``handoff/pad_list.csv`` came
+  out the same (seen in run r25). ``make pad-list PAD_LIST_RUN=rNN`` writes them with the run's name.
+* Unchanged from release 1.1: six mutants survive in sign-off's count (each killed by a unit bench
+  or proved equivalent outside sign-off), the top-level bench covers a loss
   of lock only in the beacon search, the gate-level BIST runs without delays, and no ATPG patterns
   exist.
 
