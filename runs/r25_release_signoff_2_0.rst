@@ -12,7 +12,7 @@ and the own checks 8. Sign-off ended::
     SIGNOFF PASS cdr_seek: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
 Every check passed on the release bars, and the 20 recorded figures equal the row in
-``runs/signoff.csv``. Sign-off printed them as::
+``runs/signoff.csv``. Among the figures that sign-off printed were::
 
     synth_cells=40056 die_area_um2=6.8255e+06 core_area_um2=3.5438e+06 cell_area_um2=8.1337e+05
     wire_length_um=2.4183e+06 power_mw=36.856 period_ns=9.574 setup_slack_ns=0.34882
