@@ -53,7 +53,7 @@ scan: $(BUILD)/scan/scan.odb
 pdn: $(BUILD)/pdn/pdn.odb
 place: $(BUILD)/place/place.odb
 repair: $(BUILD)/repair/repair.odb
-flow: repair picture check-floorplan
+flow: repair picture check-floorplan check-spares check-spares-cases
 
 cts: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
@@ -88,8 +88,10 @@ $(FINAL)/final.gds: $(FINAL)/streamed.gds $(FINAL)/final.def scripts/finish_gds.
 gds: $(FINAL)/final.gds
 
 # Routed picture for the documents
-$(FINAL)/routed.png: $(FINAL)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -no_splash -exit flow/picture.tcl
+# Spare clusters are marked on both pictures.
+$(FINAL)/routed.png: $(FINAL)/final.def flow/picture.tcl scripts/mark_picture.py
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(@:.png=_plain.png) RESOLUTION=4.5 openroad -no_init -no_splash -exit flow/picture.tcl
+	python3 scripts/mark_picture.py --image $(@:.png=_plain.png) --def $< --resolution 4.5 --output $@
 
 routed-picture: $(FINAL)/routed.png
 	mkdir -p doc/images
@@ -137,8 +139,9 @@ check-pad-list: $(FINAL)/final.def
 
 # Layout picture
 picture: $(BUILD)/repair/placed.png
-$(BUILD)/repair/placed.png: $(BUILD)/repair/repair.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -no_init -no_splash -exit flow/picture.tcl
+$(BUILD)/repair/placed.png: $(BUILD)/repair/repair.def flow/picture.tcl scripts/mark_picture.py
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(@:.png=_plain.png) RESOLUTION=2.0 CELLS=1 openroad -no_init -no_splash -exit flow/picture.tcl
+	python3 scripts/mark_picture.py --image $(@:.png=_plain.png) --def $< --resolution 2.0 --output $@
 
 # Copy the picture that the README shows
 doc-picture: $(BUILD)/repair/placed.png

@@ -17,6 +17,9 @@ source flow/scan_stitch.tcl
 
 # Settle cells after stitching
 global_placement -incremental -timing_driven -density $place_density
+
+# Add spare cells at their grid points
+source flow/spares.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -76,6 +76,24 @@ set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set place_density 0.62
 set setup_target -0.48
 
+# Spare cells
+# Each cluster holds the gates, flip-flops, diodes and tie cells of a small metal-only fix. Tie cells are added
+# until each drives at most the kit's fanout limit.
+set spare_pitch 200.0
+set spare_clusters 66
+set spare_gates {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_4}
+set spare_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
+set spare_diodes {sg13g2_antennanp sg13g2_antennanp}
+set spare_tie_high sg13g2_tiehi
+set spare_tie_low sg13g2_tielo
+set spare_tie_fanout 8
+set spare_high_pins {RESET_B}
+set spare_width 24.0
+set spare_channel_width 18.0
+set spare_clearance 30.0
+set spare_reach 240.0
+set spare_clock_pin u_clock_mux_core.u_cell/X
+
 # Clock tree and timing repair
 set timing_modes {flow constraints/flow.sdc scan_shift constraints/scan_shift.sdc}
 set cts_cluster_size 8

@@ -469,7 +469,8 @@ def sinks_of(net):
 chain_count = int(settings["scan_chains"])
 scan_mode_pad = pad_on_port("scan_mode")
 scan_mode_net = net_of_pin.get((scan_mode_pad, "p2c")) if scan_mode_pad else None
-scan_flops = {name for name, component in cells.items() if component["master"].startswith("sg13g2_sdf")}
+# Spare flip-flops belong to no chain, and the spare cell check holds their scan pins to tie cells.
+scan_flops = {name for name, component in cells.items() if component["master"].startswith("sg13g2_sdf") and not name.startswith("spare_")}
 chained = set()
 lengths = []
 for chain in range(chain_count):
@@ -518,7 +519,7 @@ enable_pad = pad_on_port("scan_en")
 enable_net = net_of_pin.get((enable_pad, "p2c")) if enable_pad else None
 enable_sinks, fanouts = sinks_of(enable_net) if enable_net else ([], [])
 reached = sum(1 for instance, pin in enable_sinks if pin == "SCE")
-enable_pins = sum(1 for name, component in cells.items() if component["master"].startswith(("sg13g2_sdf", "sg13g2_slgcp")))
+enable_pins = sum(1 for name, component in cells.items() if component["master"].startswith(("sg13g2_sdf", "sg13g2_slgcp")) and not name.startswith("spare_"))
 largest = max(fanouts) if fanouts else 0
 report("scan enable", reached == enable_pins and largest <= 16 and len(fanouts) > 1, f"{len(fanouts)} nets in the scan_en tree, largest fanout {largest}, {reached} of {enable_pins} enable pins reached")
 

@@ -10,12 +10,35 @@ CHECKS_NETS := VDD VSS
 CHECKS_CASES := tests/cases
 
 .PHONY: checks check-scan check-current check-ir check-utilization check-clock-tree check-clock-tree-case check-cases
+.PHONY: check-spares check-spares-cases
 
-checks: check-scan check-reset-x check-current check-ir check-utilization check-clock-tree check-clock-tree-case
+checks: check-scan check-reset-x check-current check-ir check-utilization check-clock-tree check-clock-tree-case check-spares \
+	check-spares-cases
 
 # Scan shift through every chain
 check-scan:
 	scripts/scan_shift.sh $(CHECKS_NETLIST) $(CHECKS_CHAINS)
+
+# Spare cells
+check-spares: $(CHECKS_DEF)
+	python3 scripts/check_spares.py --netlist $(CHECKS_NETLIST) --def $(CHECKS_DEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+		$(if $(CHECKS_CHAINS),--chains $(CHECKS_CHAINS))
+
+# Bad cases of the spare cell check
+# Each planted fault must fail the check on the item that it breaks.
+SPARE_CASES := removed:cells floating:ties chained:outputs
+check-spares-cases: $(CHECKS_DEF)
+	python3 scripts/spare_bad_case.py --netlist $(CHECKS_NETLIST) --def $(CHECKS_DEF) --out $(CHECKS_DIR)/spare_cases
+	for entry in $(SPARE_CASES); do \
+		case=$${entry%%:*}; item=$${entry#*:}; \
+		python3 scripts/check_spares.py --netlist $(CHECKS_DIR)/spare_cases/$$case/netlist.v \
+			--def $(CHECKS_DIR)/spare_cases/$$case/layout.def $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+			> $(CHECKS_DIR)/spare_cases/$$case/report.txt; status=$$?; \
+		grep '^FAIL' $(CHECKS_DIR)/spare_cases/$$case/report.txt; \
+		test $$status -eq 1 && grep -q "^FAIL  $$item:" $(CHECKS_DIR)/spare_cases/$$case/report.txt \
+			|| { echo "spare case $$case: not failed on $$item"; exit 1; }; \
+		echo "spare case $$case: failed on $$item as it must"; \
+	done
 
 # Supply current density at raised power
 check-current:

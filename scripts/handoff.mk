@@ -31,8 +31,9 @@ HANDOFF_MODEL_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/model/$(mod
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(HANDOFF_CELL)_$(mode)_$(corner).lib))
 HANDOFF_PADS := $(HANDOFF)/pads/pad_list.csv
 HANDOFF_GRID := $(HANDOFF)/grid/grid_report.rst
+HANDOFF_SPARES := $(HANDOFF)/spares/spare_cells.csv
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_MODEL_SDCS) \
-	$(HANDOFF_MODELS) $(HANDOFF_PADS) $(HANDOFF_GRID)
+	$(HANDOFF_MODELS) $(HANDOFF_PADS) $(HANDOFF_GRID) $(HANDOFF_SPARES)
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --folder $(HANDOFF) --run "$(HANDOFF_RUN)" --final $(HANDOFF_FINAL) \
 	--layout "$(LAYOUT)" \
 	--spef-source $(HANDOFF_SPEF_SOURCE) $(if $(filter signoff,$(HANDOFF_SPEF_SOURCE)),--parasitics $(HANDOFF_PARASITICS)) \
@@ -146,6 +147,13 @@ HANDOFF_GRID_COMMAND = python3 scripts/handoff_copy_doc.py --doc $(HANDOFF_GRID_
 $(HANDOFF_GRID):
 	$(HANDOFF_GRID_COMMAND)
 	$(call handoff_note,$(HANDOFF)/grid,$(HANDOFF_GRID_COMMAND))
+
+# Spare cells of the final DEF
+HANDOFF_SPARES_COMMAND = python3 scripts/spare_list.py --def $(HANDOFF_FINAL)/final.def --output $@
+$(HANDOFF_SPARES):
+	mkdir -p $(@D)
+	$(HANDOFF_SPARES_COMMAND)
+	$(call handoff_note,$@,$(HANDOFF_SPARES_COMMAND))
 
 # Build a second time and compare
 HANDOFF_REPEAT := $(HANDOFF)_repeat

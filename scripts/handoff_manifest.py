@@ -80,6 +80,7 @@ def describe(relative, spef_source):
         (r"pads/pad_list\.csv", lambda m: "pad list, checked against the interface and the pad ring's rules"),
         (r"pads/pad_list\.rst", lambda m: "pad list as a table"),
         (r"grid/grid_report\.rst", lambda m: "grid report, a copy of the committed document"),
+        (r"spares/spare_cells\.csv", lambda m: "spare cells for metal-only fixes: cluster, instance, cell and location"),
         (r"grid/.*\.png", lambda m: "drop map of the grid report"),
     ]
     for pattern, text in rules:

@@ -8,12 +8,22 @@ PAD_LIST_BAD_CASES := clock_swap supply_swap supply_off_centre supply_order pair
 PAD_LIST = python3 scripts/pad_list.py --interface doc/interface.rst \
 	--lef $(PLATFORM)/lef/sg13g2_io.lef --lef $(PLATFORM)/lef/bondpad_70x70.lef
 
-.PHONY: pad-list check-pad-list-cases
+PAD_LIST_OUT ?= $(PAD_LIST_WORK)/list
+
+.PHONY: pad-list pad-list-doc check-pad-list-cases
 
 # Write the pad list of the final layout
-# The final DEF is not a prerequisite, so that asking for the list never starts the layout flow.
+# The final DEF is not a prerequisite, so that asking for the list never starts the layout flow. The list goes
+# to the build folder, and sign-off leaves the committed copies as they are.
 pad-list:
-	$(PAD_LIST) --def $(PAD_LIST_DEF) --csv handoff/pad_list.csv --rst doc/pad_list.rst $(if $(PAD_LIST_RUN),--run $(PAD_LIST_RUN))
+	mkdir -p $(PAD_LIST_OUT)
+	$(PAD_LIST) --def $(PAD_LIST_DEF) --csv $(PAD_LIST_OUT)/pad_list.csv --rst $(PAD_LIST_OUT)/pad_list.rst \
+		$(if $(PAD_LIST_RUN),--run $(PAD_LIST_RUN))
+
+# Renew the committed pad list of a release
+pad-list-doc: pad-list
+	cp $(PAD_LIST_OUT)/pad_list.csv handoff/pad_list.csv
+	cp $(PAD_LIST_OUT)/pad_list.rst doc/pad_list.rst
 
 # Check the pad list on its good and bad cases
 # Chip DEFs are not committed, so each case is made from the final DEF at test time. The good case

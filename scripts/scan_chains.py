@@ -178,7 +178,10 @@ def trace(path):
         print(f"scan: chain {chain} has {len(members)} flip-flops ({sum(edges)} on the falling edge), "
               f"shifts in {cycles} cycles, {inversions} inversions, "
               f"{members[0] if members else '-'} to {members[-1] if members else '-'}", flush=True)
-    scan_flops = sum(1 for master, pins in cells.values() if "SCD" in pins)
+    # Leave out the spare flip-flops, which the spare cell check holds to their tie cells
+    scan_flops = sum(1 for name, (master, pins) in cells.items() if "SCD" in pins and not name.startswith("spare_"))
+    spares = sum(1 for name, (master, pins) in cells.items() if "SCD" in pins and name.startswith("spare_"))
+    print(f"scan: {spares} spare flip-flops left out of the count", flush=True)
     return chains, scan_flops
 
 

@@ -301,6 +301,92 @@ nets that extraction from the DEF does not see. The SRAMs draw Metal1 to Metal4 
 their outlines, widened by 0.42 um, get no fill on those layers; Metal5 fill passes over them. The
 script stops if a fill shape comes nearer than a keep-out to any shape or to an SRAM outline.
 
+Spare cells
+-----------
+
+Release 2.1 places spare cells over the core, so that a fix of a few gates and a register found
+after the masks are made needs new metal and via layers only. The cells are grouped in clusters.
+Each cluster holds the cells below, 24 cells and 326.6 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in a fix
+   * - sg13g2_inv_2, sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - inversions and two-input logic
+   * - sg13g2_and2_1, sg13g2_or2_1, sg13g2_xor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - two- and three-input logic
+   * - sg13g2_mux2_1
+     - 2
+     - a select or a hold path
+   * - sg13g2_buf_4
+     - 1
+     - a long or loaded net
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - a register with reset, already on the core clock
+   * - sg13g2_antennanp
+     - 2
+     - a diode for a long fix net, since a metal-only fix cannot add one
+   * - sg13g2_tiehi, sg13g2_tielo
+     - 1 and 5
+     - the constants that hold the inputs
+
+Every input of a spare gate and the data, scan input and scan enable of each spare flip-flop are
+tied low, and each flip-flop's reset (RESET_B) is tied high, so the flip-flop takes its tied data
+on the first clock edge. Each cluster ties 35 pins low and 2 high, and the kit's fanout limit of 8
+sets the count of tie cells. The outputs are left open, so a spare gate draws leakage only. The
+clock pins of the spare flip-flops join the ungated core clock (the output of
+``u_clock_mux_core``) before the clock tree is built, so they are sinks of the core tree like any
+other register, and a fix needs no change to the tree. A clock pin tied to a constant would leave a
+register that no clock reaches, which the constraint check of sign-off fails. The spare flip-flops
+are in no scan chain, so every chain keeps its 1,100 or 1,101 flip-flops, and the scan checks leave
+out the cells named ``spare_*`` and hold their pins to the tie cells instead.
+
+``flow/spares.tcl`` creates the clusters at the end of the placement stage, after global placement
+and stitching, and placement repair legalizes them next to their points. Cells are named
+``spare_NN_<cell>_<serial>`` by cluster, and each tie net takes the name of its tie cell with the
+suffix ``_out``. The gates, diodes, tie cells and tie nets carry dont_touch, so repair neither
+buffers nor resizes them. The flip-flops do not, because the tree builder must reconnect their
+clock pins, and the spare cell check fails a spare flip-flop that has changed or gone.
+
+The points lie on a square grid over the core with a pitch of about ``spare_pitch`` (200 um), 9
+by 9 points at 209.2 um on release 2.0's core. A point closer than ``spare_clearance`` (30 um) to
+a macro, which covers its halo, its pin-edge band and half a cluster, moves to the nearest free edge
+of that clearance, or is dropped if that lies more than half a pitch away or next to another point.
+Each channel between two macros that is longer than a pitch gets clusters along its middle, one in
+each of the three channels between the capture banks, because a cell there lies about 340 um from
+any point above the banks. On release 2.0's placed design (run r27) this gives 66 clusters of which
+3 are in channels, 1,584 cells and 21,555 um2, 2.8% of the standard-cell area placed after
+repair. The share is above the 2% first planned because the fanout limit raises the tie cells of a
+cluster from two to six. No placed cell lay farther than 221.4 um (Manhattan) from the centre of a
+cluster, and the check holds this reach to ``spare_reach`` (240 um), which is the grid pitch plus
+the shift of points moved off the macros.
+
+A metal-only fix takes the nearest cluster. It cuts the tie connection of each spare input that it
+uses and wires the input to its signal, and it wires the spare's output to the loads, on the
+metal and via layers. A spare flip-flop is already clocked, so a fix reconnects its data and reset
+and leaves its scan pins tied. The diodes guard a long fix net, and the tie cells give the
+constants that a fix needs. The hand-off lists every spare by cluster, instance, cell and location.
+
+Spare cell check
+~~~~~~~~~~~~~~~~
+
+``make check-spares`` runs ``scripts/check_spares.py`` on a netlist and DEF (the placed ones in
+``make flow``, the final ones in ``make signoff``). It holds the layout to the rules above: the
+planned count of clusters (``spare_clusters``), each with exactly the planned cells in the netlist
+and the DEF, every spare placed, every tied input driven by its own cluster's tie cell of the right
+value with at most 8 loads on a tie cell, every spare output open, every spare flip-flop clocked
+through buffers from the output of ``u_clock_mux_core`` with no inversion, no spare in the chain
+list, and no placed standard cell farther than ``spare_reach`` from a cluster's centre.
+``make check-spares-cases`` plants three faults in copies of the same netlist and DEF (a spare NAND
+removed from both, one of its inputs left floating, and a spare flip-flop stitched into a chain
+in front of a chain flip-flop) and requires each to fail the item that it breaks.
+
 Flow stages
 -----------
 
@@ -328,17 +414,20 @@ views and the previous stage's result in ``build/flow/stamps``, and rewrites it 
      - ``flow/pdn.tcl``
      - ``pdn/pdn.odb`` and ``.def``
    * - ``place``
-     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``, ``flow/spares.tcl``
      - ``place/place.odb`` and ``.def``, chain list in ``place/chains.txt``
    * - ``repair``
      - ``flow/repair.tcl``
      - ``repair/repair.odb``, ``.def`` and ``.v``, timing reports
    * - ``picture``
-     - ``flow/picture.tcl``
-     - ``repair/placed.png``
+     - ``flow/picture.tcl``, ``scripts/mark_picture.py``
+     - ``repair/placed.png`` with the cells shown and the spare clusters marked
    * - ``check-floorplan``
      - ``scripts/check_floorplan.py``
      - printed verdict
+   * - ``check-spares``, ``check-spares-cases``
+     - ``scripts/check_spares.py``, ``scripts/spare_bad_case.py``
+     - printed verdicts
    * - ``cts``
      - ``flow/cts.tcl``, ``flow/scenes.tcl``
      - ``cts/cts.odb`` and ``.def``, skew, latency and path reports
@@ -349,8 +438,8 @@ views and the previous stage's result in ``build/flow/stamps``, and rewrites it 
      - copies of the routed results, ``scripts/stream_gds.py``, ``scripts/finish_gds.py``
      - ``final/final.odb``, ``.def``, ``.v`` and ``.gds``
    * - ``routed-picture``
-     - ``flow/picture.tcl``
-     - ``final/routed.png``, copied to ``doc/images/routed.png``
+     - ``flow/picture.tcl``, ``scripts/mark_picture.py``
+     - ``final/routed.png`` with the spare clusters marked, copied to ``doc/images/routed.png``
    * - ``signoff``
      - all of the above, then sign-off and the project's own checks
      - ``build/signoff/full``
@@ -376,6 +465,6 @@ holds the layout to the targets above: a square die and the planned core, every 
 utilization at most 56%, macro orientation, edges, order, channels and pin directions, the result
 RAM clearance, the halos and pin-edge bands, no cell inside a hard halo, open channels, pad sides,
 order and supply positions, signal nets off TopMetal2, six balanced chains traced net by net from
-``scan_in`` to ``scan_out`` that hold every scan flip-flop, falling-edge flip-flops at the head of
-their chain, no chain ending on a synchronizer stage, and a buffered ``scan_en`` that reaches every
-scan enable pin. It prints one line for each item and exits with 1 if any item fails.
+``scan_in`` to ``scan_out`` that hold every scan flip-flop but the spares, falling-edge flip-flops at
+the head of their chain, no chain ending on a synchronizer stage, and a buffered ``scan_en`` that
+reaches every scan enable pin but those of the spares. It prints one line for each item and exits with 1 if any item fails.
