@@ -45,7 +45,7 @@ LAYOUT_COMMON := flow/load.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEFS) $(SLOW
 STAGE_INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl constraints/flow.sdc constraints/functional.sdc $(LAYOUT_COMMON)
 STAGE_INPUTS_scan := $(BUILD)/floorplan/floorplan.odb flow/scan_insert.tcl $(LAYOUT_COMMON)
 STAGE_INPUTS_pdn := $(BUILD)/scan/scan.odb flow/pdn.tcl $(LAYOUT_COMMON)
-STAGE_INPUTS_place := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/flow.sdc constraints/functional.sdc $(LAYOUT_COMMON)
+STAGE_INPUTS_place := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl constraints/flow.sdc constraints/functional.sdc $(LAYOUT_COMMON)
 STAGE_INPUTS_repair := $(BUILD)/place/place.odb flow/repair.tcl constraints/flow.sdc constraints/functional.sdc $(LAYOUT_COMMON)
 
 $(BUILD)/stamps/floorplan.sum: $(SYNTH_NETLIST)
