@@ -211,6 +211,37 @@ The floorplan section (:doc:`spec/floorplan`, "Die and core") gives the rows as 
 was sized the same way, from 832,470 um2 placed at its freeze, to a 1,905.12 um core and a
 2,635.12 um die, and the die of any later release must stay within that outline.
 
+Release 2.1 was frozen with the lock rule of the sequencer (finding Q1 of the design review) as its
+reason, and its spare cells count in the placed area. Its RTL was placed and repaired, spares
+included, on release 2.0's outline, where cells and macros filled 56.6% of the core's rows (run
+r27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - placed standard-cell area after placement repair, 21,882 um2 of spare cells included
+     - 803,966 um2
+   * - macro area (nine SRAMs)
+     - 1,200,709 um2
+   * - sum
+     - 2,004,675 um2
+   * - core area at 56%
+     - 3,579,777 um2, 1,892.03 um square
+   * - core side on the row grid
+     - 501 rows (1,893.78 um), since 500 rows (1,890.00 um) fall short
+   * - core side on the site grid
+     - 1,894.08 um (3,946 sites)
+   * - utilization at freeze
+     - 55.89% of the 1,894.08 x 1,893.78 um of rows; 55.9% placed on it (run r27)
+   * - die side
+     - 2,624.08 um
+   * - die area
+     - 6,885,796 um2 (6.89 mm2)
+
+From release 2.1 on, a later release must stay within 2.1's die.
+
 The clock tree and hold repair add cells after the freeze, so the routed utilization lies above
 56%. It must stay at or below 57%, measured on the rows of the routed design, and the run table
 gives the figure of each run. From the freeze on, an RTL change needs a reason from a report, a

@@ -5,7 +5,7 @@ set design_top cdr_seek_chip
 
 # Die and pad ring
 # The core side was set at RTL freeze from the placed cell and macro area at the utilization target (see the specification).
-set core_side 1882.56
+set core_side 1894.08
 set utilization_target 56.0
 # The outline is derived once, from one placement of the frozen RTL, and later placements of the same
 # RTL differ by a few tenths of a point, so the floorplan check allows this much either side.
@@ -80,7 +80,7 @@ set setup_target -0.48
 # Each cluster holds the gates, flip-flops, diodes and tie cells of a small metal-only fix. Tie cells are added
 # until each drives at most the kit's fanout limit.
 set spare_pitch 200.0
-set spare_clusters 66
+set spare_clusters 67
 set spare_gates {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_4}
 set spare_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1}
 set spare_diodes {sg13g2_antennanp sg13g2_antennanp}

@@ -95,7 +95,7 @@ foreach point $points {
 set points $kept
 
 # Add clusters in long channels
-# A channel between two macros holds cells that no grid point reaches, so each one longer than a pitch gets clusters along its middle.
+# A channel between two macros holds cells that no grid point reaches, so each one longer than half a pitch gets clusters along its middle.
 set channel [expr {round(($macro_channel + 1.0) * $dbu)}]
 set channel_clusters 0
 foreach first $macro_boxes {
@@ -115,7 +115,8 @@ foreach first $macro_boxes {
         }
         if {$span eq {}} continue
         lassign $span direction middle low high
-        set count [expr {($high - $low) / $pitch}]
+        if {2 * ($high - $low) <= $pitch} continue
+        set count [expr {max(1, ($high - $low) / $pitch)}]
         for {set index 0} {$index < $count} {incr index} {
             set along [expr {$low + ($index * 2 + 1) * ($high - $low) / ($count * 2)}]
             if {$direction eq "vertical"} {

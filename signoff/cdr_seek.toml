@@ -215,3 +215,8 @@ fails = "bench:run/test=meet,seed=8"
 [[fault]]
 patch = "tests/review/p2.patch"
 fails = "bench:run/test=lock_loss,seed=9"
+
+# die of release 2.1, set at its RTL freeze: a 1,894.08 um core, 2,624.08 um on a side
+[[goal]]
+figure = "die_area_um2"
+max = 6885796

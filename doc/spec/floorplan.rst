@@ -29,15 +29,15 @@ Each side of the die adds the same depth to the core:
 
 The die side is therefore the core side plus 730 um. The core side is set at each RTL freeze from
 the placed design, so that cells and macros fill 56% of the core (the specification, "RTL freeze
-and the frozen outline"). Release 2.0 has ``core_side`` 1,882.56 um in the settings and a die of
-2,612.56 um square.
+and the frozen outline"). Release 2.1 has ``core_side`` 1,894.08 um in the settings and a die of
+2,624.08 um square. Release 2.0 had 1,882.56 um and 2,612.56 um.
 
 The floorplan starts the core on the site and row grid lines at or below 365 um, at (364.80,
-362.88) um, and builds 3,922 sites by 498 rows, 1,882.56 x 1,882.44 um. The floorplan and
+362.88) um, and builds 3,946 sites by 501 rows, 1,894.08 x 1,893.78 um. The floorplan and
 utilization checks measure the core by its rows. Release 1.x snapped the corner up instead and lost
 one site column and one row, which a first layout of 2.0 repeated (run r20).
 
-The east edge needs 21 pads of 80 um (1,680 um) of the 1,972.56 um between its corner cells, so the
+The east edge needs 21 pads of 80 um (1,680 um) of the 1,984.08 um between its corner cells, so the
 die is core-limited. The four capture banks and their channels take 1,786.56 um of the south edge,
 about 1,830 um with their clearance at both ends, so the macro arrangement below holds on this
 outline. The pads keep the count, sides, order and names of release 1.x, and the floorplan, pin
@@ -355,17 +355,19 @@ buffers nor resizes them. The flip-flops do not, because the tree builder must r
 clock pins, and the spare cell check fails a spare flip-flop that has changed or gone.
 
 The points lie on a square grid over the core with a pitch of about ``spare_pitch`` (200 um), 9
-by 9 points at 209.2 um on release 2.0's core. A point closer than ``spare_clearance`` (30 um) to
+by 9 points at 209.2 um on release 2.0's core and at 210.5 um on 2.1's. A point closer than ``spare_clearance`` (30 um) to
 a macro, which covers its halo, its pin-edge band and half a cluster, moves to the nearest free edge
 of that clearance, or is dropped if that lies more than half a pitch away or next to another point.
-Each channel between two macros that is longer than a pitch gets clusters along its middle, one in
-each of the three channels between the capture banks, because a cell there lies about 340 um from
-any point above the banks. On release 2.0's placed design (run r27) this gives 66 clusters of which
-3 are in channels, 1,584 cells and 21,555 um2, 2.8% of the standard-cell area placed after
-repair. The share is above the 2% first planned because the fanout limit raises the tie cells of a
-cluster from two to six. No placed cell lay farther than 221.4 um (Manhattan) from the centre of a
-cluster, and the check holds this reach to ``spare_reach`` (240 um), which is the grid pitch plus
-the shift of points moved off the macros.
+Each channel between two macros that is longer than half a pitch gets clusters along its middle:
+one in each of the three channels between the capture banks, because a cell there lies about 340
+um from any point above the banks, and one between the message RAMs, where repair places buffers of
+the scan clock that lay 367 um from the nearest point before it had its own cluster. On release
+2.0's outline with 2.1's RTL (run r27) this gives 67 clusters of which 4 are in channels, 1,608
+cells and 21,882 um2, 2.7% of the standard-cell area placed after repair. The share is above the 2%
+first planned because the fanout limit raises the tie cells of a cluster from two to six. No
+placed cell lay farther than 219.5 um (Manhattan) from the centre of a cluster, and the check holds
+this reach to ``spare_reach`` (240 um), the grid pitch plus the shift of points moved off the
+macros.
 
 A metal-only fix takes the nearest cluster. It cuts the tie connection of each spare input that it
 uses and wires the input to its signal, and it wires the spare's output to the loads, on the
