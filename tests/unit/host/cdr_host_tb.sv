@@ -331,11 +331,16 @@ module cdr_host_tb;
   end
   logic        miso_released = 1'b1;
 
+  // Frames keep a fixed phase to the core clock while spi_exact is set, so a write lands in a planned cycle
+  logic        spi_exact = 1'b0;
+
   task automatic spi_frame(input logic mosi_bits[$], output logic miso_bits[$]);
     miso_bits = {};
-    #($urandom_range(0, 20000) * 1ps);
+    if (!spi_exact) begin
+      #($urandom_range(0, 20000) * 1ps);
+    end
     spi_cs_n = 1'b0;
-    #(100ns + $urandom_range(0, 5000) * 1ps);
+    #(100ns + (spi_exact ? 0 : $urandom_range(0, 5000)) * 1ps);
     foreach (mosi_bits[index]) begin
       if (index == raise_select_at_bit) begin
         break;
@@ -453,6 +458,7 @@ module cdr_host_tb;
       last_result = result_data;
       last_result_address = result_address;
     end
+    note_lock_rule_events();
   end
 
   // Reset the chip
@@ -1176,6 +1182,360 @@ module cdr_host_tb;
     check_true("MISO released while spi_cs_n is high", miso_released);
   endtask
 
+  // Lock rule
+  // The stand-ins take the chip's cycle counts at N = 2,048 and two lanes for the step that a landing
+  // could start, so the delays that the sweeps print are the chip's. The symbol period stays short.
+  localparam int CHIP_FFT_CYCLES = 22536;
+  localparam int CHIP_SEARCH_CYCLES = 133150;
+  localparam int CHIP_LOAD_CYCLES = 80518;
+  localparam int CHIP_DECODE_CYCLES = 78933;
+  localparam int CAPTURE_SYNC_CYCLES = 2;
+
+  int   landing_latency = 0;
+  int   landing_cycle = -1;
+  int   lock_cycle = -1;
+  int   symbol_cycle = -1;
+  int   fft_start_cycle = -1;
+  int   fft_done_cycle = -1;
+  int   loader_done_cycle = -1;
+  int   stop_cycle = -1;
+  int   result_cycle = -1;
+  int   step_end_cycle = -1;
+  int   late_starts = 0;
+  logic late_fft = 1'b0;
+  logic late_search = 1'b0;
+  logic late_decide = 1'b0;
+  logic late_load = 1'b0;
+  logic late_decode = 1'b0;
+  logic adc_reset_before = 1'b0;
+  logic locked_before = 1'b0;
+
+  // Steps under way, without those decided after the landing
+  function automatic logic step_under_way();
+    return ((u_sequencer.launch_fft || fft_start || fft_busy || fft_done) && !late_fft)
+      || ((u_sequencer.launch_search || correlator_search_start || correlator_search_busy || correlator_search_done)
+          && !late_search)
+      || ((u_sequencer.launch_decide || correlator_decide_start || correlator_decide_busy || correlator_decide_done)
+          && !late_decide)
+      || ((u_sequencer.launch_load || loader_start || loader_busy || loader_done) && !late_load)
+      || ((u_sequencer.launch_decode || ldpc_start || ldpc_busy || ldpc_done) && !late_decode)
+      || u_sequencer.finish_pending || u_sequencer.launch_finish || mer_finish || u_units.mer_finishing
+      || (u_sequencer.accumulate_drain != 6'd0) || (u_sequencer.load_drain != 6'd0);
+  endfunction
+
+  // Stamp the events of a landing in the cycles that sample them
+  // A start decided in the landing's cycle or later is late: its launch shows from the next cycle and its
+  // start pulse one cycle after that.
+  task automatic note_lock_rule_events();
+    if (capture_locked && !locked_before) lock_cycle = cycle;
+    locked_before = capture_locked;
+    if (capture_symbol_done) symbol_cycle = cycle;
+    if (fft_start) fft_start_cycle = cycle;
+    if (fft_done) fft_done_cycle = cycle;
+    if (loader_done) loader_done_cycle = cycle;
+
+    if (control_adc_reset && !adc_reset_before) begin
+      landing_cycle = cycle;
+      stop_cycle = -1;
+      result_cycle = -1;
+      step_end_cycle = -1;
+      late_starts = 0;
+      {late_fft, late_search, late_decide, late_load, late_decode} = 5'b00000;
+    end
+    adc_reset_before = control_adc_reset;
+
+    if (landing_cycle >= 0) begin
+      if (cycle >= landing_cycle + 1) begin
+        late_fft |= u_sequencer.launch_fft;
+        late_search |= u_sequencer.launch_search;
+        late_decide |= u_sequencer.launch_decide;
+        late_load |= u_sequencer.launch_load;
+        late_decode |= u_sequencer.launch_decode;
+      end
+      if ((cycle >= landing_cycle + 2)
+          && (fft_start || correlator_search_start || correlator_decide_start || loader_start || ldpc_start)) begin
+        late_starts++;
+      end
+      if ((step_end_cycle < 0) && !step_under_way()) step_end_cycle = cycle;
+      if ((stop_cycle < 0) && capture_stop) stop_cycle = cycle;
+      if ((result_cycle < 0) && channel_done) result_cycle = cycle;
+    end
+  endtask
+
+  // Model the capture's synchronizer and time a CONTROL write from its frame
+  task automatic lock_rule_setup();
+    int frame_cycle;
+    u_units.adc_reset_delay = CAPTURE_SYNC_CYCLES;
+    u_units.lock_cycles = 3000;
+    u_units.beacon_at = 0;
+    spi_write_one(16'h0006, 32'h1);
+    landing_cycle = -1;
+    frame_cycle = cycle + 4;
+    wait (cycle >= frame_cycle);
+    #(1ns);
+    spi_exact = 1'b1;
+    spi_write_one(16'h0002, 32'h1);
+    spi_exact = 1'b0;
+    check_true("lock_rule: the timing write landed", landing_cycle > frame_cycle);
+    landing_latency = landing_cycle - frame_cycle;
+    spi_write_one(16'h0002, 32'h0);
+    $display("lock_rule: a CONTROL write lands %0d cycles after the cycle in which its frame starts", landing_latency);
+  endtask
+
+  // Start a seek for one landing
+  task automatic lock_rule_seek(output int dones_before, output int writes_before);
+    u_units.search_runs = 0;
+    spi_write_one(16'h0005, 32'h7);
+    dones_before = channel_dones;
+    writes_before = result_writes;
+    issue(32'h01);
+  endtask
+
+  // Land CONTROL.adc_reset in the planned cycle, then clear it
+  task automatic land_adc_reset(input string label, input int planned);
+    int frame_cycle = planned - landing_latency;
+    check_true($sformatf("%s: write timed to land in cycle %0d", label, planned), frame_cycle > cycle);
+    wait (cycle >= frame_cycle);
+    #(1ns);
+    spi_exact = 1'b1;
+    spi_write_one(16'h0002, 32'h1);
+    spi_exact = 1'b0;
+    spi_write_one(16'h0002, 32'h0);
+  endtask
+
+  // Hold one landing to the rule of the interface guide
+  task automatic lock_rule_judge(input string label, input int planned, input int dones_before, input int writes_before,
+                                 output int delay);
+    logic [31:0] value;
+    int later;
+    while ((channel_dones == dones_before) && (cycle < planned + 400000)) begin
+      @(posedge clk);
+    end
+    wait_idle(200000);
+    later = (step_end_cycle > landing_cycle) ? step_end_cycle : landing_cycle;
+    delay = result_cycle - landing_cycle;
+    $display("%s: result %0d cycles after the landing, %0d after the later of that and the end of the step under way, %0d starts after the landing",
+             label, delay, result_cycle - later, late_starts);
+    check({label, ": landing in its planned cycle"}, landing_cycle, planned);
+    check_true({label, ": result within 16 cycles of the later of the landing and the end of the step under way"},
+               (result_cycle > landing_cycle) && (result_cycle - later <= LOSS_END_CYCLES));
+    check({label, ": steps started after the landing"}, late_starts, 0);
+    check_true({label, ": capture stopped within 16 cycles of the landing"},
+               (stop_cycle >= landing_cycle) && (stop_cycle - landing_cycle <= LOSS_END_CYCLES));
+    check({label, ": channel_done events"}, channel_dones - dones_before, 1);
+    check({label, ": result writes"}, result_writes - writes_before, 1);
+    check({label, ": timeout result word"}, last_result, 32'h8000_0000);
+    spi_read_one(16'h0004, value);
+    check({label, ": STATUS idle and not locked"}, value & 32'hF3, 32'h0);
+    spi_read_one(16'h0005, value);
+    check({label, ": IRQ_STATUS channel_done"}, value, 32'h1);
+    check_true({label, ": capture stopped"}, !capture_busy);
+  endtask
+
+  // Land the reset around a symbol's completion while the seek waits in a state with no step under way
+  task automatic symbol_landing(input logic [3:0] state, input int landing_offset, output logic broke, output int delay);
+    string label;
+    int failures_before = failures;
+    int dones_before;
+    int writes_before;
+    int anchor;
+    int predicted;
+    label = $sformatf("lock_rule_symbol: state %0d, landing at %s", state, signed_text(landing_offset));
+    lock_rule_seek(dones_before, writes_before);
+    while (sequencer_state != state) begin
+      @(posedge clk);
+    end
+    #(1ns);
+    anchor = (state == 4'd3) ? lock_cycle : symbol_cycle;
+    predicted = anchor + u_units.symbol_cycles;
+    u_units.fft_cycles = CHIP_FFT_CYCLES;
+    fork
+      land_adc_reset(label, predicted + landing_offset);
+      begin
+        wait (cycle >= predicted - 9);
+        check_true({label, ": no step under way and no symbol waiting before the landing"},
+                   !u_sequencer.job_active && (u_sequencer.symbol_ready == 2'b00) && !operation_busy()
+                   && !u_sequencer.decode_pending && !u_sequencer.finish_pending);
+      end
+    join
+    lock_rule_judge(label, predicted + landing_offset, dones_before, writes_before, delay);
+    if (symbol_cycle > anchor) begin
+      check({label, ": symbol completed in its predicted cycle"}, symbol_cycle, predicted);
+    end
+    u_units.fft_cycles = 700;
+    broke = failures != failures_before;
+  endtask
+
+  // Land the reset around the end of a job's FFT, after which the job's second step starts
+  task automatic fft_landing(input logic [3:0] state, input int landing_offset, output logic broke, output int delay);
+    string label;
+    int failures_before = failures;
+    int dones_before;
+    int writes_before;
+    int mark;
+    int predicted;
+    label = $sformatf("lock_rule_fft: state %0d, landing at %s", state, signed_text(landing_offset));
+    if (state == 4'd3) begin
+      u_units.fft_cycles = CHIP_FFT_CYCLES;
+      u_units.search_cycles = CHIP_SEARCH_CYCLES;
+    end
+    mark = cycle;
+    lock_rule_seek(dones_before, writes_before);
+    if (state == 4'd4) begin
+      while (sequencer_state != 4'd4) begin
+        @(posedge clk);
+      end
+      #(1ns);
+      mark = cycle;
+      u_units.fft_cycles = CHIP_FFT_CYCLES;
+      u_units.load_cycles = CHIP_LOAD_CYCLES;
+    end
+    wait (fft_start_cycle > mark);
+    #(1ns);
+    predicted = fft_start_cycle + u_units.fft_cycles + 2;
+    land_adc_reset(label, predicted + landing_offset);
+    lock_rule_judge(label, predicted + landing_offset, dones_before, writes_before, delay);
+    check({label, ": FFT ended in its predicted cycle"}, fft_done_cycle, predicted);
+    u_units.fft_cycles = 700;
+    u_units.search_cycles = 1500;
+    u_units.load_cycles = 400;
+    broke = failures != failures_before;
+  endtask
+
+  // Land the reset around the last SIC load's end, after which the decode waits out the load's drain
+  task automatic decode_landing(input int landing_offset, output logic broke, output int delay);
+    string label;
+    int failures_before = failures;
+    int dones_before;
+    int writes_before;
+    int mark;
+    int predicted;
+    label = $sformatf("lock_rule_decode: landing at %s", signed_text(landing_offset));
+    u_units.decode_cycles = CHIP_DECODE_CYCLES;
+    lock_rule_seek(dones_before, writes_before);
+    while (sequencer_state != 4'd4) begin
+      @(posedge clk);
+    end
+    #(1ns);
+    mark = cycle;
+    wait (fft_start_cycle > mark);
+    #(1ns);
+    predicted = fft_start_cycle + u_units.fft_cycles + u_units.load_cycles + 6;
+    land_adc_reset(label, predicted + landing_offset);
+    lock_rule_judge(label, predicted + landing_offset, dones_before, writes_before, delay);
+    if (loader_done_cycle > fft_start_cycle) begin
+      check({label, ": last load ended in its predicted cycle"}, loader_done_cycle, predicted);
+    end
+    u_units.decode_cycles = 900;
+    broke = failures != failures_before;
+  endtask
+
+  function automatic string signed_text(input int value);
+    return (value > 0) ? $sformatf("+%0d", value) : $sformatf("%0d", value);
+  endfunction
+
+  // Print the offsets of one sweep that broke the rule
+  function automatic void lock_rule_summary(input string sweep, input string broken);
+    $display("%s: offsets that broke the rule, with cycles from the landing to the result:%s", sweep,
+             (broken == "") ? " none" : broken);
+  endfunction
+
+  task automatic test_lock_rule_symbol();
+    logic broke;
+    int delay;
+    lock_rule_setup();
+    for (int state = 3; state <= 5; state++) begin
+      string broken = "";
+      for (int landing_offset = -8; landing_offset <= 8; landing_offset++) begin
+        symbol_landing(4'(state), landing_offset, broke, delay);
+        if (broke) broken = {broken, $sformatf(" %s (%0d)", signed_text(landing_offset), delay)};
+      end
+      lock_rule_summary($sformatf("lock_rule_symbol: state %0d", state), broken);
+    end
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
+  task automatic test_lock_rule_fft();
+    logic broke;
+    int delay;
+    lock_rule_setup();
+    for (int state = 3; state <= 4; state++) begin
+      string broken = "";
+      for (int landing_offset = -8; landing_offset <= 8; landing_offset++) begin
+        fft_landing(4'(state), landing_offset, broke, delay);
+        if (broke) broken = {broken, $sformatf(" %s (%0d)", signed_text(landing_offset), delay)};
+      end
+      lock_rule_summary($sformatf("lock_rule_fft: state %0d", state), broken);
+    end
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
+  task automatic test_lock_rule_decode();
+    logic broke;
+    int delay;
+    string broken = "";
+    lock_rule_setup();
+    for (int landing_offset = -8; landing_offset <= 24; landing_offset++) begin
+      decode_landing(landing_offset, broke, delay);
+      if (broke) broken = {broken, $sformatf(" %s (%0d)", signed_text(landing_offset), delay)};
+    end
+    lock_rule_summary("lock_rule_decode", broken);
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
+  // Check that an ended seek holds no symbol and has given both pairs back
+  task automatic pairs_released(input string label);
+    check({label, ": no symbol held once the seek has ended"}, u_sequencer.symbol_ready, 2'b00);
+    check({label, ": pair 0 owned by the capture"}, pair_owner0, 2'd0);
+    check({label, ": pair 1 owned by the capture"}, pair_owner1, 2'd0);
+  endtask
+
+  // Run a whole seek at N = 512 and check that it starts from empty pairs
+  task automatic seek_after_landing(input string label);
+    int dones_before;
+    int writes_before;
+    int fft_before = u_units.fft_runs;
+    int load_before = u_units.load_runs;
+    spi_write_one(16'h0008, {20'd0, 10'd64, 2'd0});
+    u_units.beacon_at = 1;
+    lock_rule_seek(dones_before, writes_before);
+    wait_idle(400000);
+    check({label, ": complete result word"}, last_result,
+          {1'b1, 1'b1, 1'b1, parity_ok, crc_ok, offset, spectrum_mode, sideband, iterations, 8'h5A});
+    check({label, ": channel_done events"}, channel_dones - dones_before, 1);
+    check({label, ": result writes"}, result_writes - writes_before, 1);
+    check({label, ": FFT runs: 2 beacon, 4 SIC, 2 pilot"}, u_units.fft_runs - fft_before, 8);
+    check({label, ": first FFT on pair 0"}, u_units.fft_pair_log[fft_before % 16], 2'b01);
+    check({label, ": second FFT on pair 1"}, u_units.fft_pair_log[(fft_before + 1) % 16], 2'b10);
+    check({label, ": first search on pair 0"}, u_units.search_pair_log[0], 2'b01);
+    check({label, ": second search on pair 1"}, u_units.search_pair_log[1], 2'b10);
+    check({label, ": loads"}, u_units.load_runs - load_before, 4);
+    check({label, ": first load flags"}, u_units.load_log[load_before % 16], 4'b1010);
+    check({label, ": last load flags"}, u_units.load_log[(load_before + 3) % 16], 4'b0100);
+    pairs_released(label);
+    u_units.beacon_at = 0;
+    spi_write_one(16'h0008, {20'd0, 10'd256, 2'd2});
+  endtask
+
+  task automatic test_lock_rule_pairs();
+    logic broke;
+    int delay;
+    lock_rule_setup();
+    symbol_landing(4'd3, 0, broke, delay);
+    pairs_released("lock_rule_pairs: FFT start blocked in state 3");
+    seek_after_landing("lock_rule_pairs: seek after a blocked FFT start");
+    fft_landing(4'd3, 0, broke, delay);
+    pairs_released("lock_rule_pairs: beacon search blocked");
+    seek_after_landing("lock_rule_pairs: seek after a blocked beacon search");
+    fft_landing(4'd4, 0, broke, delay);
+    pairs_released("lock_rule_pairs: SIC load blocked");
+    seek_after_landing("lock_rule_pairs: seek after a blocked SIC load");
+    decode_landing(0, broke, delay);
+    pairs_released("lock_rule_pairs: decode blocked");
+    seek_after_landing("lock_rule_pairs: seek after a blocked decode");
+    check_true("MISO released while spi_cs_n is high", miso_released);
+  endtask
+
   // Memory BIST
   task automatic test_bist();
     logic [31:0] value;
@@ -1326,6 +1686,10 @@ module cdr_host_tb;
       "seek": test_seek();
       "bist": test_bist();
       "lock_loss": test_lock_loss();
+      "lock_rule_symbol": test_lock_rule_symbol();
+      "lock_rule_fft": test_lock_rule_fft();
+      "lock_rule_decode": test_lock_rule_decode();
+      "lock_rule_pairs": test_lock_rule_pairs();
       "ram_reset": test_ram_reset();
       default: begin
         failures++;
@@ -1342,7 +1706,12 @@ module cdr_host_tb;
     $finish;
   end
 
+  // Give the lock rule sweeps the time of their many seeks
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && (name.len() > 10) && (name.substr(0, 9) == "lock_rule_")) begin
+      watchdog_us = 500000;
+    end
     #(watchdog_us * 1us);
     $display("BENCH FAIL watchdog after %0d us", watchdog_us);
     $finish;

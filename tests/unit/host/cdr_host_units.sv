@@ -78,6 +78,7 @@ module cdr_host_units (
   int load_cycles = 400;
   int decode_cycles = 900;
   int decide_cycles = 50;
+  int adc_reset_delay = 0;
   logic [7:0] mer_result = 8'h5A;
 
   // Event records, read by the bench
@@ -127,6 +128,15 @@ module cdr_host_units (
     errors++;
     $display("BENCH FAIL unit stand-in: %s at %0t", text, $time);
   endtask
+
+  // Delay the ADC reset as the capture's synchronizer does
+  // A delay of 2 drops the lock three cycles after CONTROL.adc_reset lands, as the capture front end does.
+  logic [7:0] adc_reset_line = 8'd0;
+  wire        adc_reset_seen = (adc_reset_delay == 0) ? adc_reset : adc_reset_line[adc_reset_delay - 1];
+
+  always @(posedge clk) begin
+    adc_reset_line <= {adc_reset_line[6:0], adc_reset};
+  end
 
   // Capture front end
   localparam [1:0] CAPTURE_IDLE = 2'd0;
@@ -178,7 +188,7 @@ module cdr_host_units (
         capture_count <= 0;
         capture_raw_target <= raw_pair;
         raw_runs++;
-      end else if (adc_reset && ((capture_mode == CAPTURE_ACQUIRE) || (capture_mode == CAPTURE_SYMBOLS))) begin
+      end else if (adc_reset_seen && ((capture_mode == CAPTURE_ACQUIRE) || (capture_mode == CAPTURE_SYMBOLS))) begin
         // An ADC reset restarts acquisition and drops the lock, and no lock comes while it is held
         capture_mode <= CAPTURE_ACQUIRE;
         locked <= 1'b0;

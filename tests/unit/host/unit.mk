@@ -9,7 +9,8 @@ HOST_BENCH := $(HOST_DIR)/cdr_host_tb.sv $(HOST_DIR)/cdr_host_units.sv
 HOST_MODELS := $(HOST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
   $(HOST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(HOST_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(HOST_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-HOST_RUNS := registers table reset_frame select_reset commands seek bist ram_reset lock_loss
+LOCK_RULE_RUNS := lock_rule_symbol lock_rule_fft lock_rule_decode lock_rule_pairs
+HOST_RUNS := registers table reset_frame select_reset commands seek bist ram_reset lock_loss $(LOCK_RULE_RUNS)
 
 .PHONY: unit-host unit-host-synth
 unit-host: $(HOST_BUILD)/obj/Vcdr_host_tb
