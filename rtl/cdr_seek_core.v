@@ -433,6 +433,7 @@ module cdr_seek_core #(
     .capture_pair_free(capture_pair_free),
     .capture_busy(capture_busy),
     .capture_locked(capture_locked),
+    .adc_reset(control_adc_reset),
     .capture_acq_timeout(capture_acq_timeout),
     .capture_symbol_done(capture_symbol_done),
     .capture_symbol_pair(capture_symbol_pair),

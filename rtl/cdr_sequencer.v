@@ -40,6 +40,7 @@ module cdr_sequencer #(
   output reg [1:0]  capture_pair_free,
   input             capture_busy,
   input             capture_locked,
+  input             adc_reset,
   input             capture_acq_timeout,
   input             capture_symbol_done,
   input             capture_symbol_pair,
@@ -187,6 +188,11 @@ module cdr_sequencer #(
     && !ldpc_running && !finish_pending && !decode_pending && (accumulate_drain == 6'd0) && (load_drain == 6'd0);
   wire seek_symbols = (state == STATE_BEACON) || (state == STATE_SIC) || (state == STATE_PILOT);
 
+  // Start a seek step only while the capture holds its lock and no ADC reset is pending
+  // The capture takes CONTROL.adc_reset through its synchronizer and drops its lock three cycles after the
+  // write lands, so the lock alone would let a symbol that completes in between start an FFT.
+  wire step_allowed = capture_locked && !adc_reset;
+
   // Build the result word
   wire       result_found = result_level[1];
   wire       result_complete = result_level == LEVEL_COMPLETE;
@@ -322,9 +328,11 @@ module cdr_sequencer #(
 
       if (decode_pending && load_drained) begin
         decode_pending <= 1'b0;
-        ldpc_running <= 1'b1;
-        ldpc_early_stop <= cfg_early_stop;
-        launch_decode <= 1'b1;
+        if (step_allowed) begin
+          ldpc_running <= 1'b1;
+          ldpc_early_stop <= cfg_early_stop;
+          launch_decode <= 1'b1;
+        end
       end
 
       // Record symbols from the capture front end
@@ -456,7 +464,7 @@ module cdr_sequencer #(
               capture_stopping <= 1'b1;
               capture_pair_free <= 2'b00;
               launch_stop <= 1'b1;
-            end else if (symbol_waiting) begin
+            end else if (symbol_waiting && step_allowed) begin
               job_active <= 1'b1;
               job_second <= 1'b0;
               job_pair <= pick_pair;
@@ -470,7 +478,7 @@ module cdr_sequencer #(
                 pair_owner0 <= OWNER_FFT;
               end
             end
-          end else if (!job_second && fft_done) begin
+          end else if (!job_second && fft_done && step_allowed) begin
             job_second <= 1'b1;
             correlator_running <= 1'b1;
             launch_search <= 1'b1;
@@ -505,7 +513,7 @@ module cdr_sequencer #(
               capture_stopping <= 1'b1;
               capture_pair_free <= 2'b00;
               launch_stop <= 1'b1;
-            end else if (symbol_waiting) begin
+            end else if (symbol_waiting && step_allowed) begin
               job_active <= 1'b1;
               job_second <= 1'b0;
               job_pair <= pick_pair;
@@ -519,7 +527,7 @@ module cdr_sequencer #(
                 pair_owner0 <= OWNER_FFT;
               end
             end
-          end else if (!job_second && fft_done) begin
+          end else if (!job_second && fft_done && step_allowed) begin
             job_second <= 1'b1;
             loader_running <= 1'b1;
             loader_first <= expected_symbol == 6'd1;
@@ -556,7 +564,7 @@ module cdr_sequencer #(
               capture_stopping <= 1'b1;
               capture_pair_free <= 2'b00;
               launch_stop <= 1'b1;
-            end else if (symbol_waiting) begin
+            end else if (symbol_waiting && step_allowed) begin
               job_active <= 1'b1;
               job_pair <= pick_pair;
               symbol_ready[pick_pair] <= 1'b0;
@@ -605,8 +613,10 @@ module cdr_sequencer #(
           end
         end
 
+        // Drop any symbol that a blocked start left, so that the next seek starts from empty pairs
         STATE_RESULT: begin
           state <= STATE_IDLE;
+          symbol_ready <= 2'b00;
           result_write <= 1'b1;
           channel_done <= 1'b1;
         end
