@@ -10,9 +10,10 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
-# List each patch with the bench runs that must fail, as test:seed
+# List each patch with the bench runs that must fail, as test:seed, or as host:test for a run of the host unit bench
 # m2.patch edits the sign-off configuration, so only sign-off's fault check plants it. r7.patch needs the
-# electrical check and m5.patch a new floorplan, so neither is planted here or by sign-off.
+# electrical check and m5.patch a new floorplan, so neither is planted here or by sign-off. The top-level bench
+# runs alike on q1.patch and without it, so only the host unit bench catches Q1.
 cases=(
   "r1 bist:2 workload"
   "r1_enable_rule workload"
@@ -29,6 +30,9 @@ cases=(
   "s4 seek:6"
   "s5 spi:4"
   "m1 spi:4"
+  "p1 meet:8"
+  "p2 lock_loss:9 host:lock_loss"
+  "q1 host:lock_rule_symbol host:lock_rule_fft host:lock_rule_decode host:lock_rule_pairs"
 )
 
 # Copy the project without its build folder
@@ -45,6 +49,24 @@ build_bench() {
     > build.log 2>&1)
 }
 
+# Build the host unit bench as make unit-host does
+build_host() {
+  (cd "$1" && make --no-print-directory build/unit_host/obj/Vcdr_host_tb > host_build.log 2>&1)
+}
+
+# Build the benches that a list of runs needs
+build_benches() {
+  local copy=$1
+  shift
+  if printf '%s\n' "$@" | grep -qv '^host:'; then
+    build_bench "$copy" || { echo "the bench does not build (see $copy/build.log)"; return 1; }
+  fi
+  if printf '%s\n' "$@" | grep -q '^host:'; then
+    build_host "$copy" || { echo "the host unit bench does not build (see $copy/host_build.log)"; return 1; }
+  fi
+  return 0
+}
+
 # Run one bench run; 0 when it passes, 1 when a check or an assertion fails it, 2 otherwise
 run_bench() {
   local copy=$1 run=$2 log
@@ -52,10 +74,18 @@ run_bench() {
   local args="+test=$test"
   [ "$seed" != "$run" ] && args="$args +seed=$seed"
   log=$copy/run.${run/:/_}.log
-  (cd "$copy" && timeout 900 obj/bench $args +period_ns=9.574 > "$log" 2>&1)
-  if tail -n 12 "$log" | grep -q '^BENCH PASS$' && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
-    return 0
-  elif grep -q -e 'BENCH FAIL' -e 'Assertion failed' "$log"; then
+  if [ "$test" = "host" ]; then
+    (cd "$copy" && timeout 900 build/unit_host/obj/Vcdr_host_tb "+test=$seed" > "$log" 2>&1)
+    if tail -n 5 "$log" | grep -q '^BENCH PASS' && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+      return 0
+    fi
+  else
+    (cd "$copy" && timeout 900 obj/bench $args +period_ns=9.574 > "$log" 2>&1)
+    if tail -n 12 "$log" | grep -q '^BENCH PASS$' && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+      return 0
+    fi
+  fi
+  if grep -q -e 'BENCH FAIL' -e 'Assertion failed' "$log"; then
     return 1
   fi
   return 2
@@ -63,7 +93,7 @@ run_bench() {
 
 # Show the first failing check of a run
 first_failure() {
-  grep -m 1 -e 'MISMATCH' -e 'Assertion failed' "$1" | sed 's/^ *//' | cut -c 1-160
+  grep -m 1 -e 'MISMATCH' -e 'Assertion failed' -e 'BENCH FAIL .' "$1" | sed 's/^ *//' | cut -c 1-160
 }
 
 # Keep the patches named on the command line
@@ -88,8 +118,8 @@ fi
 mkdir -p "$work"
 echo "review: building the clean copy in $work/clean"
 fresh_copy "$work/clean"
-if ! build_bench "$work/clean"; then
-  echo "review: FAIL, the clean bench does not build (see $work/clean/build.log)"
+if ! message=$(build_benches "$work/clean" $runs); then
+  echo "review: FAIL, in the clean copy $message"
   exit 1
 fi
 clean_failed=0
@@ -117,8 +147,8 @@ for entry in "${cases[@]}"; do
     missed=$((missed + 1))
     continue
   fi
-  if ! build_bench "$copy"; then
-    echo "  FAIL, the patched bench does not build (see $copy/build.log)"
+  if ! message=$(build_benches "$copy" ${entry#* }); then
+    echo "  FAIL, with the patch $message"
     missed=$((missed + 1))
     continue
   fi
