@@ -215,3 +215,11 @@ fails = "bench:run/test=meet,seed=8"
 [[fault]]
 patch = "tests/review/p2.patch"
 fails = "bench:run/test=lock_loss,seed=9"
+
+# release 2.1 fix, removed in a copy
+# The top-level bench runs alike with and without the lock rule, so the host unit runs judge it.
+[[fault]]
+name = "q1_lock_rule"
+patch = "tests/review/q1.patch"
+command = "make unit-host-lock-rule"
+says = "lock rule: a host run FAILED"

@@ -12,7 +12,7 @@ HOST_MODELS := $(HOST_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 LOCK_RULE_RUNS := lock_rule_symbol lock_rule_fft lock_rule_decode lock_rule_pairs
 HOST_RUNS := registers table reset_frame select_reset commands seek bist ram_reset lock_loss $(LOCK_RULE_RUNS)
 
-.PHONY: unit-host unit-host-synth
+.PHONY: unit-host unit-host-synth unit-host-lock-rule
 unit-host: $(HOST_BUILD)/obj/Vcdr_host_tb
 	@set -e; \
 	passed=0; failed=0; \
@@ -37,6 +37,15 @@ $(HOST_BUILD)/obj/Vcdr_host_tb: $(HOST_BENCH) $(HOST_RTL) $(HOST_DIR)/unit.mk
 	  +define+FUNCTIONAL -CFLAGS -O0 --top-module cdr_host_tb -j 4 --Mdir $(HOST_BUILD)/obj \
 	  $(HOST_BENCH) $(HOST_RTL) $(HOST_MODELS) > $(HOST_BUILD)/build.log 2>&1 \
 	  || (tail -n 40 $(HOST_BUILD)/build.log; exit 1)
+
+# Run the lock rule's host runs alone, for sign-off's fault list
+# The last line names the verdict, so that a fault entry can match it.
+unit-host-lock-rule: $(HOST_BUILD)/obj/Vcdr_host_tb
+	@if $(MAKE) --no-print-directory unit-host HOST_BUILD=$(HOST_BUILD) HOST_RUNS="$(LOCK_RULE_RUNS)"; then \
+	  echo "lock rule: every host run passed"; \
+	else \
+	  echo "lock rule: a host run FAILED"; exit 1; \
+	fi
 
 HOST_TOPS := cdr_spi cdr_regs cdr_sequencer
 
