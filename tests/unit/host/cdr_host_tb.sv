@@ -1209,6 +1209,8 @@ module cdr_host_tb;
   logic late_decode = 1'b0;
   logic adc_reset_before = 1'b0;
   logic locked_before = 1'b0;
+  logic watch_lock_fall = 1'b0;
+  logic decode_waiting = 1'b0;
 
   // Steps under way, without those decided after the landing
   function automatic logic step_under_way();
@@ -1225,8 +1227,9 @@ module cdr_host_tb;
 
   // Stamp the events of a landing in the cycles that sample them
   // A start decided in the landing's cycle or later is late: its launch shows from the next cycle and its
-  // start pulse one cycle after that.
+  // start pulse one cycle after that. With watch_lock_fall set, the fall of the lock counts as the landing.
   task automatic note_lock_rule_events();
+    logic lock_fell = locked_before && !capture_locked;
     if (capture_locked && !locked_before) lock_cycle = cycle;
     locked_before = capture_locked;
     if (capture_symbol_done) symbol_cycle = cycle;
@@ -1234,8 +1237,9 @@ module cdr_host_tb;
     if (fft_done) fft_done_cycle = cycle;
     if (loader_done) loader_done_cycle = cycle;
 
-    if (control_adc_reset && !adc_reset_before) begin
+    if ((control_adc_reset && !adc_reset_before) || (watch_lock_fall && lock_fell)) begin
       landing_cycle = cycle;
+      decode_waiting = u_sequencer.decode_pending;
       stop_cycle = -1;
       result_cycle = -1;
       step_end_cycle = -1;
@@ -1470,6 +1474,44 @@ module cdr_host_tb;
     check_true("MISO released while spi_cs_n is high", miso_released);
   endtask
 
+  // Stop a seek for a symbol out of order while its decode waits for the last SIC load's writes
+  // The beacon search outlasts two symbols and the load two more, so the first pilot symbol is dropped and
+  // a later one waits when the load ends. The seek then stops the capture itself, and its lock falls.
+  task automatic found_stop_with_decode_waiting();
+    string label = "lock_rule_decode: seek stopped by a symbol out of order while the decode waits";
+    int dones_before;
+    int writes_before;
+    int decodes_before = u_units.decode_runs;
+    int dropped_before = u_units.symbols_dropped;
+    int later;
+    int begin_cycle = cycle;
+    u_units.search_cycles = 16000;
+    u_units.load_cycles = 20000;
+    u_units.decode_cycles = CHIP_DECODE_CYCLES;
+    watch_lock_fall = 1'b1;
+    lock_rule_seek(dones_before, writes_before);
+    while ((channel_dones == dones_before) && (cycle < begin_cycle + 400000)) begin
+      @(posedge clk);
+    end
+    wait_idle(200000);
+    watch_lock_fall = 1'b0;
+    later = (step_end_cycle > landing_cycle) ? step_end_cycle : landing_cycle;
+    $display("%s: result %0d cycles after the lock fell, %0d after the later of that and the end of the step under way, %0d starts after the fall",
+             label, result_cycle - landing_cycle, result_cycle - later, late_starts);
+    check_true({label, ": symbols dropped"}, u_units.symbols_dropped > dropped_before);
+    check_true({label, ": decode waiting when the lock fell"}, decode_waiting);
+    check({label, ": decodes"}, u_units.decode_runs - decodes_before, 0);
+    check({label, ": steps started after the lock fell"}, late_starts, 0);
+    check_true({label, ": result within 16 cycles of the later of the fall and the end of the step under way"},
+               (result_cycle > landing_cycle) && (result_cycle - later <= LOSS_END_CYCLES));
+    check({label, ": found result word"}, last_result, {3'b111, 2'b00, offset, 19'd0});
+    check({label, ": channel_done events"}, channel_dones - dones_before, 1);
+    check({label, ": result writes"}, result_writes - writes_before, 1);
+    u_units.search_cycles = 1500;
+    u_units.load_cycles = 400;
+    u_units.decode_cycles = 900;
+  endtask
+
   task automatic test_lock_rule_decode();
     logic broke;
     int delay;
@@ -1480,6 +1522,7 @@ module cdr_host_tb;
       if (broke) broken = {broken, $sformatf(" %s (%0d)", signed_text(landing_offset), delay)};
     end
     lock_rule_summary("lock_rule_decode", broken);
+    found_stop_with_decode_waiting();
     check_true("MISO released while spi_cs_n is high", miso_released);
   endtask
 

@@ -9,7 +9,8 @@ import sys
 ROOT = os.getcwd()
 BUILD = os.path.join(ROOT, "build", "unit_host", "mutants")
 KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-RUNS = ["registers", "table", "reset_frame", "select_reset", "commands", "seek", "bist"]
+RUNS = ["registers", "table", "reset_frame", "select_reset", "commands", "seek", "bist", "lock_rule_symbol", "lock_rule_fft",
+        "lock_rule_decode", "lock_rule_pairs"]
 HOST_FILES = ["cdr_spi.v", "cdr_regs.v", "cdr_sequencer.v"]
 OTHER_RTL = ["cdr_sync.v", "cdr_reset_sync.v", "cdr_clock_gate.v", "cdr_sram_256x32.v", "cdr_mbist.v", "cdr_mbist_checker.v"]
 BENCH = ["cdr_host_tb.sv", "cdr_host_units.sv"]
@@ -66,6 +67,39 @@ MUTANTS = [
     ("bist_while_busy", "cdr_sequencer.v",
      "wire bist_allowed = (state == STATE_IDLE) && !units_busy && ",
      "wire bist_allowed = "),
+    ("rule_without_lock", "cdr_sequencer.v",
+     "wire step_allowed = capture_locked && !adc_reset;",
+     "wire step_allowed = !adc_reset;"),
+    ("rule_without_reset", "cdr_sequencer.v",
+     "wire step_allowed = capture_locked && !adc_reset;",
+     "wire step_allowed = capture_locked;"),
+    ("beacon_fft_ungated", "cdr_sequencer.v",
+     "result_level <= LEVEL_LOCKED;\n              capture_stopping <= 1'b1;\n              capture_pair_free <= 2'b00;\n"
+     "              launch_stop <= 1'b1;\n            end else if (symbol_waiting && step_allowed) begin",
+     "result_level <= LEVEL_LOCKED;\n              capture_stopping <= 1'b1;\n              capture_pair_free <= 2'b00;\n"
+     "              launch_stop <= 1'b1;\n            end else if (symbol_waiting) begin"),
+    ("sic_fft_ungated", "cdr_sequencer.v",
+     "result_level <= LEVEL_FOUND;\n              capture_stopping <= 1'b1;\n              capture_pair_free <= 2'b00;\n"
+     "              launch_stop <= 1'b1;\n            end else if (symbol_waiting && step_allowed) begin\n"
+     "              job_active <= 1'b1;\n              job_second <= 1'b0;",
+     "result_level <= LEVEL_FOUND;\n              capture_stopping <= 1'b1;\n              capture_pair_free <= 2'b00;\n"
+     "              launch_stop <= 1'b1;\n            end else if (symbol_waiting) begin\n"
+     "              job_active <= 1'b1;\n              job_second <= 1'b0;"),
+    ("pilot_fft_ungated", "cdr_sequencer.v",
+     "end else if (symbol_waiting && step_allowed) begin\n              job_active <= 1'b1;\n              job_pair <= pick_pair;",
+     "end else if (symbol_waiting) begin\n              job_active <= 1'b1;\n              job_pair <= pick_pair;"),
+    ("search_ungated", "cdr_sequencer.v",
+     "end else if (!job_second && fft_done && step_allowed) begin\n            job_second <= 1'b1;\n            correlator_running",
+     "end else if (!job_second && fft_done) begin\n            job_second <= 1'b1;\n            correlator_running"),
+    ("load_ungated", "cdr_sequencer.v",
+     "end else if (!job_second && fft_done && step_allowed) begin\n            job_second <= 1'b1;\n            loader_running",
+     "end else if (!job_second && fft_done) begin\n            job_second <= 1'b1;\n            loader_running"),
+    ("decode_ungated", "cdr_sequencer.v",
+     "        if (step_allowed) begin\n          ldpc_running <= 1'b1;",
+     "        if (1'b1) begin\n          ldpc_running <= 1'b1;"),
+    ("symbols_kept", "cdr_sequencer.v",
+     "          symbol_ready <= 2'b00;\n          result_write <= 1'b1;",
+     "          result_write <= 1'b1;"),
 ]
 
 
