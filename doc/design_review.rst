@@ -14,9 +14,10 @@ Each fix is taken out by a small patch in ``tests/review/``, which is applied to
 project and never to the design itself. ``tests/review/run.sh`` copies the project, builds the
 top-level bench with Verilator, and checks that every named run passes on the copy without a patch.
 It then applies each patch to a fresh copy and expects the runs listed for it to end in
-``BENCH FAIL`` or a failed assertion. You can give patch names to run only some of them. A
-fix in the sign-off configuration or in the floorplan script is removed the same way, and the
-sign-off check or ``make check-floorplan`` is run in that copy.
+``BENCH FAIL`` or a failed assertion. You can give patch names to run only some of them. A run
+written as ``host:NAME`` is a run of the host unit bench, which the script then builds in the copy
+as ``make unit-host`` does. A fix in the sign-off configuration or in the floorplan script is
+removed the same way, and the sign-off check or ``make check-floorplan`` is run in that copy.
 
 The results in the last column come from commit 9b57cf7, whose RTL and bench equal those of
 c6bea6f, where the bench runs were made. The sign-off checks of the layout (crossings, electrical)
@@ -420,3 +421,133 @@ back, three marked serious.
        other.
      - Scan stage: 633 gates connected. The floorplan check reaches 7,261 of 7,261 enable pins from
        ``scan_en`` (6,604 flip-flops and 657 gates).
+
+After release 2.0
+-----------------
+
+One fault was found in release 2.0's RTL by reading the sequencer against the interface guide, and
+it was reproduced with the host unit bench on that RTL (commit ee0c464, whose RTL equals that of
+52690b0). Release 2.1 carries the fix. The new runs were seen to fail on 2.0's RTL, to pass on
+2.1's, and to fail again on 2.1's with the fix taken out by ``q1.patch``. Run r26 records them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 22 16 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - Q1
+     - A seek waits in state 3, 4 or 5 with no step under way, and CONTROL.adc_reset lands. The
+       capture front end takes the reset through its synchronizer and drops its lock three cycles
+       later. A symbol that completes in between makes the sequencer start its FFT on the edge on
+       which it also takes the loss-of-lock branch, so the FFT runs in the stop state and the
+       timeout result comes one FFT late. A landing in the last cycles of a job's FFT starts the
+       job's beacon search or SIC load in the same way, and one around the end of the last SIC
+       load starts the decode once the load's writes have drained.
+     - minor
+     - No step of a seek starts while the capture is not locked or CONTROL.adc_reset is set. The
+       sequencer takes the register bit as an input and gates the FFT start in states 3 to 5, the
+       job's second step and the waiting decode with it. A blocked decode is dropped, and a seek
+       clears the symbols it still holds when it writes its result. No flip-flop is added (104 in
+       the trial synthesis of the sequencer, before and after).
+     - Runs ``lock_rule_symbol``, ``lock_rule_fft``, ``lock_rule_decode`` and ``lock_rule_pairs`` of
+       ``make unit-host``: the landing swept cycle by cycle around a symbol's completion (states 3
+       to 5), the end of a job's FFT (states 3 and 4) and the end of the last SIC load, each
+       landing held to one result word, one channel_done, no start after the landing and the
+       16-cycle rule; a seek that stops itself while its decode waits; the next seek from empty
+       pairs. Sign-off's fault ``q1_lock_rule`` and the ``q1`` entry of the review script.
+     - 2.0 RTL: ``lock_rule_symbol`` fails at offsets -2 to +1 in each state, with the result
+       22,543 to 22,609 cycles after the landing. ``lock_rule_fft`` fails at -3 to 0, 133,157 to
+       133,160 cycles behind a beacon search and 80,565 to 80,568 behind an SIC load.
+       ``lock_rule_decode`` fails at -3 to +16, 78,940 to 78,959 cycles, and the seek that stops
+       itself decodes first and ends 78,952 cycles after its lock fell. ``lock_rule_pairs`` fails
+       where a blocked step leaves a symbol held.
+       2.1 RTL: all four pass, the result 9 cycles after the landing with no step under way and
+       2 to 8 cycles after the step's end otherwise. With ``q1.patch`` all four fail again in the
+       review script. The top-level bench passes its nine runs on 2.1 and passed them on 2.0 in run
+       r25. Sign-off's faults check has not yet run the new entry.
+
+Release 2.1 plan
+----------------
+
+The plan for release 2.1 (spare cells in the base, and the sequencer's lock rule) was read by one
+reviewer with no part in it, given only the requirements and the plan. Five findings came back, one
+marked serious, and the plan was changed for all five. The findings keep the numbers S1 to S5 that
+this review gave them, and are not the S1 to S5 of the second review above. The spare cells are laid
+out in the release run of 2.1, which fills in the results of S1, S2 and S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 22 16 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - The first draft tied every input of the spare cells, the clock included, so the clock pins
+       of its 80 spare flip-flops would carry no clock. The timer lists every register clock pin
+       that no clock reaches, sign-off's constraint check requires that list to be empty, and CI's
+       early sign-off runs it on the placed design, so no run could pass. This was reasoned, not
+       run.
+     - serious
+     - The spare flip-flops' clock pins are connected to the ungated core clock before the tree is
+       built, and their data, reset and scan pins are tied. They are sinks of the core tree and in
+       no scan chain.
+     - Sign-off's ``constrained`` check, and CI's early sign-off on the placed design with the
+       spares in it
+     - To be filled in by the release run of 2.1.
+   * - S2
+     - Forty clusters over about 2.37 mm2 of standard cells give a pitch of about 243 um, and a cell
+       in a channel between capture banks lies about 340 um from the nearest cluster. A long ECO
+       net to a spare input may also break the antenna rule, and a fix in metal alone can add no
+       diode.
+     - minor
+     - About sixty clusters on a 200 um grid, about 2% of the placed area, with clusters of their
+       own in the long channels, grid points off the SRAMs' pin-edge rows, and two antenna diodes
+       in each cluster.
+     - The reach figure of the own spare-cell check on the final DEF
+     - To be filled in by the release run of 2.1.
+   * - S3
+     - The late result of Q1 was understated. One FFT at N = 2,048 takes 22,536 cycles, about
+       0.22 ms rather than 0.1 ms, and a job's second step that starts too makes it later still.
+     - minor
+     - The figures are corrected in the plan and in Q1.
+     - The delays that the host unit runs measure on 2.0's RTL, with the stand-ins set to the
+       cycle counts of the unit sections at N = 2,048 and two lanes
+     - Run r26 on 2.0's RTL: one FFT 22,543 to 22,546 cycles after the landing (0.216 ms), or up
+       to 22,609 with a pilot FFT's accumulation; a beacon search 133,157 to 133,160 cycles
+       (1.275 ms); an SIC load 80,565 to 80,568 (0.771 ms); the decode 78,940 to 78,959
+       (0.756 ms). The corrected plan's bound of about 0.9 ms holds at four lanes, but the chip's
+       two lanes make a late beacon search 1.27 ms.
+   * - S4
+     - Only the FFT start was to be swept, so a late second step and a late decode were untested,
+       and the locked top-level bench passes on 2.0 and 2.1 alike, so sign-off would never see a
+       fault that restores 2.0's start conditions.
+     - minor
+     - The host unit runs sweep the landing against all three starts, and sign-off's fault list
+       holds ``q1_lock_rule``, whose patch removes the fix and whose command is
+       ``make unit-host-lock-rule``.
+     - Those runs on 2.0 and 2.1, and sign-off's ``faults`` check
+     - The three sweeps fail on 2.0's RTL and pass on 2.1's (run r26). In copies of the project,
+       ``make unit-host-lock-rule`` passes without the patch and prints its failure line with it,
+       and ``signoff validate`` accepts the entry. Sign-off's ``faults`` check itself was not run.
+   * - S5
+     - The requirements add the outline to the locked limits at RTL freeze, while the plan kept the
+       die limit of 1.x.
+     - minor
+     - 2.1's die joins the locked limits once its RTL is frozen and its outline set.
+     - The locked limits after 2.1's freeze
+     - To be filled in by the release run of 2.1.
+
+Two more points were raised but not confirmed. A start that the lock rule blocks could keep its
+capture pair, so the plan now says that a blocked start is dropped and its pair released when the
+seek ends, which run ``lock_rule_pairs`` checks. The equivalence flow may not accept the spare
+flip-flops, which the RTL lacks, as registers, so the plan allows a copy of the netlist without them
+if the report says so.

@@ -406,7 +406,8 @@ the following.
      - the result is written within 16 cycles of the later of two events: the landing of the write
        that sets CONTROL.adc_reset, and the end of the step that was under way. That step is at
        most one FFT (with the 63 cycles of accumulation after a pilot FFT), one beacon search, one
-       SIC load (with its 15 cycles) or, in state 5, the decode.
+       SIC load (with its 15 cycles, and after the last SIC load the MER estimator's finish, at most
+       146 cycles) or, in state 5, the decode.
    * - STATUS
      - busy, locked and the state field read 0 once the result is written
    * - result registers
@@ -419,6 +420,21 @@ order (found result). That result is then written instead of the timeout result.
 Release 1.1 carries this rule. In release 1.0 the seek keeps waiting for symbols after the lock
 falls, so on a silent channel it never ends, and you must clear it with CONTROL.datapath_reset
 (finding P2 of the design review).
+
+Release 2.1 also carries the rule that no step of a seek starts while the capture front end is not
+locked or CONTROL.adc_reset is set. A start that the rule holds back is dropped, and its symbol is
+released when the seek ends, so the next seek starts from empty capture pairs. The rule matters in
+the first cycles after the landing, because the capture front end takes the ADC reset through its
+synchronizer and drops its lock three core cycles after the write lands. In release 2.0 a symbol
+that completes in those cycles can still start an FFT, and the timeout result then comes about one
+FFT late (22,536 cycles at N = 2,048, about 0.22 ms). A landing in the last cycles of a job's FFT
+can likewise start the job's beacon search or SIC load, and one in the cycles after the last SIC
+load can start the decode, so the result comes one such step late (finding Q1 of the design
+review).
+
+A seek that ends for a reason of its own right after the last SIC load (a symbol out of order) also
+stops the capture front end. In release 2.1 the decode that still waits for that load's writes is
+then dropped, so LDPC_RESULT and SIC_WORD keep the values of the last decode that ran.
 
 An ADC reset after the last pilot symbol has been taken (states 6 to 8) does not change the result,
 because the seek no longer uses the capture front end. An ADC reset before lock (state 2) restarts

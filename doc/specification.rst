@@ -111,6 +111,13 @@ never locked, with its interrupt. It does not wait for a new lock. After the las
 capture is no longer used, so an ADC reset then leaves the result unchanged. The interface guide
 (:doc:`interface`, "Loss of lock") gives what the host sees and the time it takes.
 
+No step of a seek starts while the capture front end is not locked or CONTROL.adc_reset is set. The
+rule holds the FFT of a waiting symbol in the beacon, SIC and pilot states, the beacon search or SIC
+load that follows a job's FFT, and the decode that waits for the last SIC load's writes. The
+sequencer reads CONTROL.adc_reset itself, because the capture front end takes that reset through its
+synchronizer and drops its lock only three cycles after the write lands. A start that the rule holds
+back is dropped, and the seek clears the symbols it still holds when it writes its result.
+
 The signal definitions (frame, pilots, beacon reference, LDPC code, bit order) are the project's
 own, because the broadcast standard's tables are not part of the reference material. The unit
 sections below give each of them exactly, and the reference model in ``model/`` implements them.

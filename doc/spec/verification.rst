@@ -338,6 +338,39 @@ channel_done within 16 cycles of the later of the reset's landing and the end of
 no unit start after the reset, the timeout result in states 3 to 5, the complete result in state 6,
 and the capture stopped.
 
+Four more host runs hold the lock rule of release 2.1, and ``make unit-host-lock-rule`` runs them
+alone. The capture stand-in then drops its lock three cycles after CONTROL.adc_reset lands, as the
+capture front end does through its synchronizer, and each write is framed at a fixed phase to the
+core clock so that it lands in a planned cycle. The step that a landing could start runs for the
+cycles that its unit section gives at N = 2,048 and two lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it sweeps or checks
+   * - ``lock_rule_symbol``
+     - the landing at -8 to +8 cycles from a symbol's completion in states 3, 4 and 5, with no step
+       under way
+   * - ``lock_rule_fft``
+     - the landing at -8 to +8 cycles from the end of a job's FFT in states 3 and 4, after which
+       the beacon search or SIC load would start
+   * - ``lock_rule_decode``
+     - the landing at -8 to +24 cycles from the end of the last SIC load, after which the decode
+       waits out the load's drain, and a seek that stops for a symbol out of order while the decode
+       waits
+   * - ``lock_rule_pairs``
+     - a blocked FFT start, beacon search, SIC load and decode, each followed by a whole seek at
+       N = 512 that must take its first symbol into pair 0 and end complete
+
+At each landing the result must come within 16 cycles of the later of the landing and the end of
+the step under way, as one result word with one channel_done, the timeout word, and no unit start
+decided in or after the landing's cycle. The capture must stop within 16 cycles of the landing. The
+MER estimator's finish after the last SIC load counts as part of that load. The seek that stops
+itself must write the found result within 16 cycles of the later of its lock's fall and the load's
+end, without a decode. A seek that ends must hold no symbol and have given both pairs back to the
+capture.
+
 The workload run printed ``beacon_search_cycles`` 133,150 and ``correlator_lanes`` 2, so the product
 is 266,300 against the limit of 280,000. In the bench before the seek rule was added, the seek started its
 acquisition 8 samples after the planned pair.

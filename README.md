@@ -31,8 +31,9 @@ the kit's extra DRC rules from a clean clone of the same commit, also gave **SIG
 own check passing (`runs/r24_record_signoff_2_0.rst`). Both built the same final DEF and netlist as
 the earlier recording run r22 (commit f1a366f), and r24 wrote the same recorded figures, so the
 figures below come from r22's record, which holds the before-and-after table against release 1.1.
-The commits after 52690b0 add the gate slack report, the run records and documents; they do not
-change the design or the flow.
+The commits from 52690b0 to ee0c464 add the gate slack report, the run records and documents; they
+do not change the design or the flow. The commits after ee0c464 carry release 2.1's lock rule in the
+sequencer (Q1 of the design review, run r26), which is not yet laid out or signed off.
 
 Closed in release 2.0: the power goal (36.86 mW in the peak workload's window against at most 45.0, from
 48.98 mW in release 1.1), register clock gating by synthesis (633 gates for 4,568 of 6,604 flip-flops),
@@ -56,8 +57,8 @@ lines of the committed `doc/pad_list.rst` without a run name (run r25).
 Releases 1.0 and 1.1 are rebuilt from their own commits: check out ea9c6ea and run
 `make signoff SIGNOFF_FLAGS=--release` for 1.0, or check out 56c2b7f and
 run the same command, which builds 1.0 and then the ECO of 1.1. Their run records (r12, r13, r16,
-r17) stay in `runs/`. HEAD builds release 2.0; its RTL and bench are those of release 1.1, with the
-ECO patch of 1.1 rolled in.
+r17) stay in `runs/`. Release 2.0's RTL and bench are those of release 1.1, with the ECO patch of
+1.1 rolled in, and HEAD adds the lock rule of release 2.1 to them.
 
 | Target (specification) | Release 2.0 | Run |
 |---|---|---|
@@ -86,6 +87,7 @@ to a scratch folder if you like.
 |---|---|
 | `make ci` | the test command: vector check, the own checks' cases, the BIST on the RTL, unit benches, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL in two steps, the early sign-off on the placed design, and the floorplan check |
 | `make unit-<name>` | one unit's bench (capture, fft, loader, correlator, ldpc, host, infra) |
+| `make unit-host-lock-rule` | the host unit runs of the lock rule alone, ending in a verdict line for sign-off's fault list |
 | `make synth` | the core's synthesis with register clock gating, then the chip's |
 | `make flow` | synthesis, floorplan, scan, power grid, placement and repair, with the placed picture and the floorplan check |
 | `make final` | the flow on to clock trees, routing, the ECO stage and the GDS with seal ring and fill |
