@@ -277,3 +277,14 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean (main deck and density)
      - 813,366 (56.83%)
      - :doc:`r25_release_signoff_2_0`
+   * - r26
+     - 14efd37 on 2.0's RTL (ee0c464); 481ab72 and 85072d8
+     - lock rule of release 2.1: host unit runs on the 2.0 and 2.1 RTL, fix removed, host mutants,
+       sign-off's coverage and mutants; no layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r26_lock_rule_2_1`
