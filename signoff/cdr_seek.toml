@@ -216,6 +216,14 @@ fails = "bench:run/test=meet,seed=8"
 patch = "tests/review/p2.patch"
 fails = "bench:run/test=lock_loss,seed=9"
 
+# release 2.1 fix, removed in a copy
+# The top-level bench runs alike with and without the lock rule, so the host unit runs judge it.
+[[fault]]
+name = "q1_lock_rule"
+patch = "tests/review/q1.patch"
+command = "make unit-host-lock-rule"
+says = "lock rule: a host run FAILED"
+
 # die of release 2.1, set at its RTL freeze: a 1,894.08 um core, 2,624.08 um on a side
 [[goal]]
 figure = "die_area_um2"
