@@ -4,19 +4,19 @@ cdr_seek,bench_beacon_search_cycles,133150
 cdr_seek,bench_correlator_lanes,2
 cdr_seek,bench_peak_end_ns,6.64516e+06
 cdr_seek,bench_peak_start_ns,6.43022e+06
-cdr_seek,cell_area_um2,813366
-cdr_seek,core_area_um2,3.54381e+06
-cdr_seek,die_area_um2,6.82547e+06
-cdr_seek,excepted_endpoints,1644
+cdr_seek,cell_area_um2,835147
+cdr_seek,core_area_um2,3.58697e+06
+cdr_seek,die_area_um2,6.8858e+06
+cdr_seek,excepted_endpoints,1680
 cdr_seek,exceptions,25
-cdr_seek,hold_slack_ns,0.066733
+cdr_seek,hold_slack_ns,0.083144
 cdr_seek,max_delays_ns,9.574
 cdr_seek,period_ns,9.574
-cdr_seek,power_mw,36.8557
-cdr_seek,setup_slack_ns,0.348819
-cdr_seek,synth_cells,40056
+cdr_seek,power_mw,37.9394
+cdr_seek,setup_slack_ns,0.749362
+cdr_seek,synth_cells,39913
 cdr_seek,timed_endpoints,64876
-cdr_seek,wire_length_um,2.41831e+06
+cdr_seek,wire_length_um,2.40798e+06
 cdr_seek-eco,beacon_search_lane_cycles,266300
 cdr_seek-eco,bench_beacon_search_cycles,133150
 cdr_seek-eco,bench_correlator_lanes,2
