@@ -155,6 +155,13 @@ $(HANDOFF_SPARES):
 	$(HANDOFF_SPARES_COMMAND)
 	$(call handoff_note,$@,$(HANDOFF_SPARES_COMMAND))
 
+# Renew the committed spare list of a release
+SPARE_LIST_RUN ?=
+.PHONY: spare-list-doc
+spare-list-doc:
+	python3 scripts/spare_list.py --def $(HANDOFF_FINAL)/final.def --output handoff/spare_cells.csv \
+		$(if $(SPARE_LIST_RUN),--run $(SPARE_LIST_RUN))
+
 # Build a second time and compare
 HANDOFF_REPEAT := $(HANDOFF)_repeat
 handoff-repeat: handoff

@@ -7,6 +7,10 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+sys.path.insert(0, sys.path[0])
+from check_spares import SPARE, read_lef  # noqa: E402
+from scan_chains import read_netlist  # noqa: E402
+
 MODES = ("func", "scan_shift", "bist")
 PORT_LINE = re.compile(r"^(input|output|inout) (\S+)(?: clock (\S+))? setup (\S+) hold (\S+)$")
 SUPPLIES = ("IOVDD", "IOVSS", "VDD", "VSS")
@@ -123,6 +127,21 @@ def check_gds(args, folder, report):
     return failures
 
 
+def spare_open_outputs(netlist, lefs):
+    masters = read_lef(lefs)
+    cells, _ = read_netlist(netlist)
+    count = 0
+    for name, (master, pins) in cells.items():
+        if SPARE.match(name):
+            count += sum(1 for pin in outputs_of(masters, master) if not pins.get(pin))
+    return count
+
+
+def outputs_of(masters, master):
+    return [pin for pin, info in masters[master]["pins"].items()
+            if info["direction"] == "OUTPUT" and info["use"] not in ("POWER", "GROUND")]
+
+
 def board_wrapper(netlist, cell, output):
     with open(netlist) as source:
         head = source.read(400000)
@@ -180,9 +199,10 @@ def compare_timing(args, results, report):
             annotation = re.search(r"Found (\d+) unannotated drivers.*?Found (\d+) partially unannotated", results[flat_name][1], re.S)
             if not annotation:
                 failures.append(f"timing: {flat_name} gave no parasitic annotation report")
-            elif int(annotation.group(1)) != args.board_nets or int(annotation.group(2)) != 0:
+            elif int(annotation.group(1)) != args.board_nets + args.open_outputs or int(annotation.group(2)) != 0:
                 failures.append(f"timing: {flat_name} has {annotation.group(1)} unannotated and {annotation.group(2)} "
-                                f"partially unannotated drivers, expected the {args.board_nets} board nets only")
+                                f"partially unannotated drivers, expected the {args.board_nets} board nets and the "
+                                f"{args.open_outputs} open spare outputs only")
             flat = read_ports(os.path.join(args.checks, f"{flat_name}.txt"))
             model = read_ports(os.path.join(args.checks, f"{model_name}.txt"))
             ports = {port for port, clock in flat if not clock}
@@ -228,7 +248,7 @@ def compare_timing(args, results, report):
                                 f"{', '.join(found)}")
             report += [f"{mode} at {corner}: {timed} port and clock checks, largest difference setup {worst['setup']:+.3f}, "
                        f"hold {worst['hold']:+.3f}; annotation: {annotation.group(1) if annotation else '?'} "
-                       f"unannotated drivers (board nets)"] + notes
+                       f"unannotated drivers (board nets and open spare outputs)"] + notes
     return failures
 
 
@@ -401,6 +421,11 @@ def main():
     _, def_pins = def_ports(os.path.join(args.final, "final.def"))
     args.board_nets = sum(1 for pin in def_pins.values() if pin["use"] == "SIGNAL")
     progress(f"board wrapper with {ports} port groups, {args.board_nets} board nets")
+
+    # Count the open outputs of the spare cells
+    # They drive no net and so carry no parasitics, like the board nets.
+    args.open_outputs = spare_open_outputs(os.path.join(folder, "netlist", f"{args.cell}.v"), args.lef)
+    progress(f"{args.open_outputs} open outputs of spare cells")
     jobs = []
     sdc_jobs = []
     netlist_job = None
