@@ -469,7 +469,7 @@ it was reproduced with the host unit bench on that RTL (commit ee0c464, whose RT
        2.1 RTL: all four pass, the result 9 cycles after the landing with no step under way and
        2 to 8 cycles after the step's end otherwise. With ``q1.patch`` all four fail again in the
        review script. The top-level bench passes its nine runs on 2.1 and passed them on 2.0 in run
-       r25. Sign-off's faults check has not yet run the new entry.
+       r25. Sign-off's faults check caught ``q1_lock_rule`` in release run r28.
 
 Release 2.1 plan
 ----------------
@@ -478,7 +478,7 @@ The plan for release 2.1 (spare cells in the base, and the sequencer's lock rule
 reviewer with no part in it, given only the requirements and the plan. Five findings came back, one
 marked serious, and the plan was changed for all five. The findings keep the numbers S1 to S5 that
 this review gave them, and are not the S1 to S5 of the second review above. The spare cells are laid
-out in the release run of 2.1, which fills in the results of S1, S2 and S5.
+out in the release run of 2.1, run r28, which gives the results of S1, S2 and S5.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +502,10 @@ out in the release run of 2.1, which fills in the results of S1, S2 and S5.
        no scan chain.
      - Sign-off's ``constrained`` check, and CI's early sign-off on the placed design with the
        spares in it
-     - To be filled in by the release run of 2.1.
+     - Release run r28: ``constrained`` 26 of 26 with the 134 spare flip-flops on the core tree,
+       ``clocks`` 27 of 27, and the spare cell check traces each of them to the core clock through
+       9 to 10 buffers. CI's early sign-off on the placed design with the spares passed on commit
+       e526d16. Run r27 first showed it on release 2.0's outline.
    * - S2
      - Forty clusters over about 2.37 mm2 of standard cells give a pitch of about 243 um, and a cell
        in a channel between capture banks lies about 340 um from the nearest cluster. A long ECO
@@ -513,7 +516,10 @@ out in the release run of 2.1, which fills in the results of S1, S2 and S5.
        own in the long channels, grid points off the SRAMs' pin-edge rows, and two antenna diodes
        in each cluster.
      - The reach figure of the own spare-cell check on the final DEF
-     - To be filled in by the release run of 2.1.
+     - Release run r28: 67 clusters, 4 of them in channels, 1,608 cells and 21,882 um2 (2.7% of the
+       placed area, above the planned 2% because the fanout limit needs six tie cells a cluster);
+       the farthest placed cell lies 227.0 um from a cluster, limit 240 um. Before the channel
+       between the message RAMs got its cluster, a buffer there lay 367 um away (run r27).
    * - S3
      - The late result of Q1 was understated. One FFT at N = 2,048 takes 22,536 cycles, about
        0.22 ms rather than 0.1 ms, and a job's second step that starts too makes it later still.
@@ -537,14 +543,17 @@ out in the release run of 2.1, which fills in the results of S1, S2 and S5.
      - Those runs on 2.0 and 2.1, and sign-off's ``faults`` check
      - The three sweeps fail on 2.0's RTL and pass on 2.1's (run r26). In copies of the project,
        ``make unit-host-lock-rule`` passes without the patch and prints its failure line with it,
-       and ``signoff validate`` accepts the entry. Sign-off's ``faults`` check itself was not run.
+       and ``signoff validate`` accepts the entry. Sign-off's ``faults`` check caught it with the other
+       21 in release run r28 (22 of 22).
    * - S5
      - The requirements add the outline to the locked limits at RTL freeze, while the plan kept the
        die limit of 1.x.
      - minor
      - 2.1's die joins the locked limits once its RTL is frozen and its outline set.
      - The locked limits after 2.1's freeze
-     - To be filled in by the release run of 2.1.
+     - The locked limits are the owner's and still bound the die by the 1.x outline
+       (6,944,000 um2). The sign-off configuration adds 2.1's die, 6,885,796 um2, as a goal, which
+       ``goals`` held in release run r28 (4 of 4). The locked file itself is unchanged.
 
 Two more points were raised but not confirmed. A start that the lock rule blocks could keep its
 capture pair, so the plan now says that a blocked start is dropped and its pair released when the

@@ -1,20 +1,21 @@
 Hand-off notes
 ==============
 
-The CDR seek chip is a 2,612.56 um square die in IHP SG13G2 with 55 pads. Its flat core of
+The CDR seek chip is a 2,624.08 um square die in IHP SG13G2 with 55 pads. Its flat core of
 standard cells and nine SRAMs runs at 104.448 MHz (9.574 ns) from the ``clk`` pin, and a host reads
 its results over SPI. These notes are for the teams that take the chip on: package and board, test,
 and the next design team.
 
-Every figure below names the run that gave it. The views described here are those of release 2.0's
-layout from the release run r25 (commit 52690b0, the release commit), built with ``make
+Every figure below names the run that gave it. The views described here are those of release 2.1's
+layout from the release run r28 (commit e526d16, the release commit), built with ``make
 handoff-repeat handoff-check handoff-check-cases`` from that run's final layout and sign-off
-parasitics, and listed in ``handoff/manifest.txt``. That layout's DEF and netlist equal those of the
-recording runs r22 and r24. Release 2.0 has a smaller die than 1.x (2,612.56 um against 2,635.12 um),
-so pad and bond pad positions differ, while the count, sides, order, names, cells and supplies of the
-pads are those of release 1.1 (``doc/pad_list.rst``). Where a section below names a run of release
-1.0 or 1.1 (r10 to r17), its figure is that release's and was not taken again for 2.0. Releases 1.0
-and 1.1 are built from their own commits, ea9c6ea and 56c2b7f.
+parasitics, and listed in ``handoff/manifest.txt``. The consumer check of those views ran with the
+scripts of a later commit, which count the open outputs of the spare cells among the drivers
+without parasitics. Release 2.1 has a larger die than 2.0 (2,624.08 um against 2,612.56 um), so pad
+and bond pad positions differ, while the count, sides, order, names, cells and supplies of the pads
+are those of release 1.1 (``doc/pad_list.rst``). Where a section below names a run of release 1.x
+or 2.0 (r10 to r25), its figure is that release's and was not taken again for 2.1. Releases 1.0,
+1.1 and 2.0 are built from their own commits, ea9c6ea, 56c2b7f and 52690b0.
 
 Views
 -----
@@ -37,7 +38,7 @@ that you can rebuild the views and compare.
      - the layout with seal ring and metal fill, top cell ``cdr_seek_chip``
      - a copy of the flow's final GDS
    * - ``lef/cdr_seek_chip.lef``
-     - abstract of the chip as a block of 2,612.56 x 2,612.56 um: the 39 signal pins on TopMetal1
+     - abstract of the chip as a block of 2,624.08 x 2,624.08 um: the 39 signal pins on TopMetal1
        and the 16 supply bond pads on TopMetal2, with obstructions on Metal1 to TopMetal2
      - ``write_abstract_lef`` on the final database
    * - ``netlist/cdr_seek_chip.v``
@@ -64,13 +65,18 @@ that you can rebuild the views and compare.
    * - ``grid/grid_report.rst`` and its pictures
      - the supply grid report with its drop maps
      - a copy of the committed report
+   * - ``spares/spare_cells.csv``
+     - the spare cells by cluster, instance, cell and lower-left corner (see `Spare cells`_)
+     - ``scripts/spare_list.py`` on the final DEF
    * - ``manifest.txt``, ``manifest.json``
      - SHA-256, size and command of every view, and the hashes of the inputs
      - ``scripts/handoff_manifest.py``
 
 Netlists leave out the cells that carry no signal: bond pads, pad corners, pad fillers and row
-fill. Both netlists hold the same 53,795 instances (r10). The board nets, which run from a port to
-its pad through the bond pad's own metal, have no routed wire and so no entry in the SPEF.
+fill. Both netlists hold the same 48,199 instances in release 2.1 (r28), 1,608 of them spare
+cells. The board nets, which run from a port to its pad through the bond pad's own metal, have no
+routed wire and so no entry in the SPEF, and the 1,072 open outputs of the spare cells drive no net
+at all.
 
 Building and checking the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,6 +416,27 @@ run on ``scan_clk`` too and are timed at 25 MHz in the ``scan_shift`` mode, not 
 clock rate. Every clock gate takes ``scan_en`` as its test enable, so all gated clocks run while you
 shift. No ATPG patterns come with these views.
 
+Spare cells
+-----------
+
+Release 2.1 carries 67 clusters of spare cells in its base layers for a fix in metal and via layers
+alone: 1,608 cells and 21,882 um2, listed by cluster, instance, cell and lower-left corner in
+``handoff/spare_cells.csv`` (and ``spares/spare_cells.csv`` among the views). The clusters sit on a
+grid of about 210 um over the core, with one more in each channel between the capture banks and one
+between the message RAMs, so no placed cell lies farther than 240 um (Manhattan) from one. Each
+cluster holds two sg13g2_inv_2, two sg13g2_nand2_1, two sg13g2_nor2_1, one each of sg13g2_and2_1,
+sg13g2_or2_1, sg13g2_xor2_1, sg13g2_a21oi_1 and sg13g2_o21ai_1, two sg13g2_mux2_1, one
+sg13g2_buf_4, two sg13g2_sdfrbpq_1, two sg13g2_antennanp diodes, one sg13g2_tiehi and five
+sg13g2_tielo.
+
+The instances are named ``spare_NN_<cell>_<serial>`` with the cluster number NN. Their inputs are
+tied to the cluster's tie cells, low except the flip-flops' RESET_B, which is tied high, and their
+outputs are open. The spare flip-flops are clocked by the core clock tree and lie in no scan chain,
+so a scan pattern never loads them and they draw clock power (about 1.1 mW with their share of the
+tree in run r27). To use a spare, cut the tie connection of each input that the fix needs, wire the
+input to its signal and the output to its loads, and add a diode of the same cluster to a long fix
+net. Keep the flip-flop's scan enable and scan input tied.
+
 Memory self-test
 ----------------
 
@@ -507,18 +534,18 @@ Power and grid
      - Value
      - Run
    * - power in the peak workload's window, ``func`` at the slow corner
-     - 48.98 mW (internal 35.29, switching 13.62, leakage 0.07); SRAMs 13.14 mW, clock 6.67 mW,
-       pads 4.36 mW
-     - r16
+     - 37.94 mW (internal 30.03, switching 7.84, leakage 0.07); SRAMs 13.14 mW, clock 6.63 mW,
+       pads 0.01 mW
+     - r28
    * - the same at 1.25 times, the grid's design point
-     - 61.22 mW
-     - r16
+     - 47.42 mW
+     - r28
    * - static drop at 1.25 times, against 2% of 1.08 V
-     - VDD 3.90 mV (0.362%), VSS 3.09 mV (0.286%)
-     - r16
+     - VDD 3.29 mV (0.305%), VSS 2.51 mV (0.232%)
+     - r28
    * - worst supply current density at 1.25 times
-     - 38.7% of 70% of the LEF limit (VSS, a Metal1 cell pin)
-     - r16
+     - 28.4% of 70% of the LEF limit (VDD, a Metal1 rail); worst via 51.0% read per um2 of cut
+     - r28
 
 The core takes its supply through six VDD and six VSS pads, two of each on the north and south
 edges and one of each on the east and west. IOVDD and IOVSS have two pads each. The grid report
@@ -575,8 +602,8 @@ Known limits and open items
      - Run
    * - the kit's extra DRC rules
      - not run by a release run, which leaves them out at over 10,000 cells; they passed in the
-       recording runs r13 (release 1.0) and r16 (release 1.1)
-     - r13, r16
+       recording runs r13 (release 1.0), r16 (release 1.1) and r24 (release 2.0)
+     - r13, r16, r24
    * - timing models of release 1.0 read optimistic on the three ``-ignore_clock_latency`` bounds
      - up to 2.01 ns on ``spi_cs_n`` at the slow corner; corrected in 1.1 (r15)
      - r10, r12, r15
@@ -589,8 +616,16 @@ Known limits and open items
    * - ATPG patterns and fault coverage
      - not produced
      - none
+   * - a flow for metal-only fixes with the spare cells
+     - none yet; the spares are placed, tied and listed
+     - none
+   * - power with the SRAM clock pins counted by accesses
+     - 46.02 mW, over the 45.0 mW goal, which sign-off's 37.94 mW meets
+     - r28
 
-For release 1.1, sign-off passed every check in r16 (``runs/r16_eco_record_signoff.rst``) and on its
+For release 2.1, sign-off passed every check on its release bars in r28
+(``runs/r28_release_signoff_2_1.rst``), with worst setup slack +0.749 ns and worst hold slack
++0.083 ns. For release 1.1, sign-off passed every check in r16 (``runs/r16_eco_record_signoff.rst``) and on its
 release bars in r17 (``runs/r17_release_signoff_1_1.rst``). Worst setup slack is +0.557 ns (the
 ``bist_fail`` output) and worst hold slack +0.048 ns. For release 1.0, r12 passed every check on its
 release bars, with worst setup slack +0.827 ns and worst hold slack +0.049 ns. The metal density of the core, open after r11, closed with the core fill: no window of

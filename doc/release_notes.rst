@@ -1,6 +1,104 @@
 Release notes
 =============
 
+Version 2.1
+-----------
+
+Version 2.1 of the CDR seek chip is commit e526d16, a new base on release 2.0's RTL with two
+changes: the sequencer starts no step of a seek while the capture is not locked or an ADC reset is
+pending (finding Q1 of the design review), and 67 clusters of spare cells lie over the core for
+fixes in metal alone. Its outline was set again from 56% utilization at its own RTL freeze, with the
+spares in the placed area. Run r28 rebuilt it from a clean clone of that commit with an empty build
+folder and the locked files beside it (``make signoff SIGNOFF_FLAGS=--release``) and gave SIGNOFF
+PASS on sign-off's release bars, with the locked files compared, nothing on the pending list and
+every own check passing, the spare cell check among them. Figures below come from run r28 unless
+another run is named.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Release 2.0
+     - Release 2.1
+   * - a symbol, the end of an FFT or a waiting decode just after CONTROL.adc_reset lands
+     - starts its step in the stop state, and the timeout result comes one step late (22,543 to
+       133,160 cycles, run r26)
+     - starts nothing, and the result comes within 16 cycles of the later of the landing and the end
+       of the step under way, as "Loss of lock" in the interface guide states
+   * - spare cells
+     - none
+     - 67 clusters, 1,608 cells, 21,882 um2 (``handoff/spare_cells.csv``)
+   * - power in the peak workload's window, slow corner
+     - 36.86 mW (run r22)
+     - 37.94 mW (run r28), limit 45.0 mW
+   * - core and die
+     - 1,882.56 um core, 2,612.56 um die
+     - 1,894.08 um core (3,946 sites by 501 rows), 2,624.08 um die
+   * - routed utilization of the core
+     - 56.83%
+     - 56.76%
+
+A blocked start is dropped, and the seek clears the symbols it still holds when it writes its
+result, so the next seek starts from empty capture pairs. One case changes for the host: a seek that
+ends by itself (a symbol out of order) while the decode of its last SIC load waits no longer
+decodes, so LDPC_RESULT and SIC_WORD keep the values of the last decode that ran. The pads keep
+their count, sides, order, names, cells and supplies, and only their positions follow the larger
+die (``handoff/pad_list.csv``). Pins, registers, the bench and its vector files are those of
+release 2.0.
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+* Timing: worst setup slack +0.749 ns (func and bist, slow corner), worst hold slack +0.083 ns
+  (fast corner), in all three modes at three corners. The gate slack report on this layout gives
+  gating setup +1.773 ns and hold +0.285 ns, and the latest enable on the core clock arrives 6.833
+  ns after its launching edge, inside the 7.8 ns budget.
+* Power and grid: 37.94 mW in the peak workload's window, 1.08 mW more than release 2.0 for the
+  spare flip-flops' clock pins and the tree that drives them. Static drop 0.305% at 1.25 times that
+  power against 2%, worst supply current density 28.4% of 70% of the LEF limit, and the worst via
+  51.0% of that share read per um2 of cut (``doc/grid_report.rst``).
+* Layout: 55.9% of the core placed and 56.76% routed; LVS 26 of 26; DRC with the kit's main deck
+  and density rules clean. The kit's extra DRC rules, which a release run leaves out, were not yet run on 2.1: the recording run r29 was under way when this was written.
+* Function: the locked bench on the RTL and, in sign-off's gate simulation, on the synthesized and
+  final netlists; 97.03% line and 96.19% branch coverage; 26 of 30 and 18 of 20 mutants caught, the
+  same six survivors as in 2.0 under new numbers, killed or proved by ``tools/mutant_proofs`` (7 of
+  7 on 2.1's RTL); 22 planted faults caught, Q1's patch among them with the host unit runs as its
+  command; the final netlist proved equal to the synthesized one and matched to the RTL, with the
+  spares in it.
+* Lock rule: the host unit runs ``lock_rule_symbol``, ``lock_rule_fft``, ``lock_rule_decode`` and
+  ``lock_rule_pairs`` fail on release 2.0's RTL at 4, 4 and 20 offsets, each result a whole step
+  late, and pass on 2.1's (run r26); ``tests/review/run.sh q1`` catches the patch that removes the
+  fix.
+* Own checks in run r28: equivalence of the final netlist with the spares in it, scan shift through
+  all six chains of 1,100 to 1,101 flip-flops with the spare flip-flops outside them, four-state
+  reset, IR drop and current density, utilization, clock trees and the gated groups' bad case, the
+  spare cell check and its three planted faults, the multiplier proof (21 of 21 words), gate-level
+  BIST of each memory, the pad list, its cases and its comparison with release 1.1, all passing.
+  ``make signoff`` now writes its pad list under the build folder and leaves the committed copies
+  unchanged.
+* Hand-off views built twice and equal, with their consumer check and its planted faults, from run
+  r28's layout and parasitics (``handoff/manifest.txt``), and the spare list
+  (``handoff/spare_cells.csv``).
+
+Known limits
+~~~~~~~~~~~~
+
+* With the SRAM clock pins counted by accesses, ``make power-analysis`` puts release 2.1 at 46.02
+  mW, 1.02 mW over the 45.0 mW goal (release 2.0: 44.93 mW). The goal is met by sign-off's figure,
+  whose SRAM power weighs the macros' pins as if independent.
+* The spares take 2.7% of the placed area and 1.08 mW, against the planned 2% and 0.5 mW: the kit's
+  fanout limit needs six tie cells in a cluster, and the leaf buffers that clock the spare
+  flip-flops draw power too.
+* No flow for a metal-only fix with the spares exists yet.
+* The locked limits still bound the die by the 1.x outline, and 2.1's die is held by a goal of the
+  sign-off configuration.
+* Unchanged from release 2.0: no budget per level of gating (G5), no budget for the tree's growth in
+  the outline rule (G6), the multiplier proof reads inferred gates as enables, the gate-level BIST
+  runs without delays, and no ATPG patterns exist.
+
 Version 2.0
 -----------
 

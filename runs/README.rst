@@ -288,3 +288,25 @@ reach the stage that gives the figure.
      - \-
      - \-
      - :doc:`r26_lock_rule_2_1`
+   * - r27
+     - a167655 on 2.0's RTL; de5dee1
+     - spare cells on release 2.0 (whole flow, twelve sign-off checks); 2.1's freeze placement on
+       2.0's outline and the outline derived from it; 2.1 placed on its new outline
+     - +0.372 (func and bist, slow), on 2.0
+     - 0.00
+     - +0.060 (fast), on 2.0
+     - none
+     - 0 in sign-off's routing check, on 2.0
+     - 803,966 placed at freeze; 835,767 (57.47%) routed on 2.0
+     - :doc:`r27_spares_freeze_2_1`
+   * - r28
+     - e526d16, clean clone, locked files beside it
+     - release 2.1: one ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder, every own
+       check; hand-off views, grid report, pad list, power analysis and gate slack report afterwards
+     - +0.749 (func and bist, slow)
+     - 0.00
+     - +0.083 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean (main deck and density)
+     - 835,147 (56.76%)
+     - :doc:`r28_release_signoff_2_1`

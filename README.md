@@ -8,72 +8,80 @@ a layered min-sum LDPC decoder, measures MER and spectrum occupancy, and writes 
 channel, which the host reads over SPI. It is a flat core of standard cells and nine SRAMs inside a
 55-pad ring, clocked at 104.448 MHz.
 
-![Routed chip, release 2.0](doc/images/routed.png)
+![Routed chip, release 2.1](doc/images/routed.png)
 
-The picture shows the routed chip of release 2.0 (run r22, whose layout runs r24 and r25 rebuilt
-unchanged) on its 1,882.56 um core (die 2,612.56 um square): the four capture banks along the south
-edge, the LDPC memories in the north-east, the pilot and result RAMs on the west edge, and the pad
-ring with bond pads.
+The picture shows the routed chip of release 2.1 (run r28) on its 1,894.08 um core (die 2,624.08 um
+square): the four capture banks along the south edge, the LDPC memories in the north-east, the pilot
+and result RAMs on the west edge, and the pad ring with bond pads. The white squares mark the 67
+spare cell clusters.
 
 ## Status
 
 | Release | Commit | Sign-off | What it is |
 |---|---|---|---|
+| 2.1 | e526d16 (runs r28, r29) | **SIGNOFF PASS** on the release bars, run r28, with the locked files compared and every own check passing; the recording run r29 from a clean clone of the same commit had not ended when this was written | release 2.0 with the sequencer's lock rule (Q1) and 67 spare cell clusters, on an outline set again at its RTL freeze |
 | 2.0 | 52690b0 (runs r24, r25) | **SIGNOFF PASS** on the release bars, run r25, every own check passing; recording run r24 also SIGNOFF PASS | register clock gating and `scan_out` held low outside scan mode, on an outline set again at its RTL freeze |
 | 1.1 | 56c2b7f | **SIGNOFF PASS** on the release bars, run r17; recording run r16 also SIGNOFF PASS | release 1.0's routed layout with a functional ECO that fixes P1 and P2 |
 | 1.0 | ea9c6ea | **SIGNOFF PASS** on the release bars, run r12; recording run r13 | the first release; has the known faults P1 and P2 |
 
-**Release 2.0 is commit 52690b0.** Run r25 built it from a clean clone of that commit with an empty
-build folder by one `make signoff SIGNOFF_FLAGS=--release` and gave **SIGNOFF PASS** on the release
-bars, with nothing on the pending list and every own check passing
-(`runs/r25_release_signoff_2_0.rst`). The recording run r24, `make signoff SIGNOFF_FLAGS=--record` with
-the kit's extra DRC rules from a clean clone of the same commit, also gave **SIGNOFF PASS** with every
-own check passing (`runs/r24_record_signoff_2_0.rst`). Both built the same final DEF and netlist as
-the earlier recording run r22 (commit f1a366f), and r24 wrote the same recorded figures, so the
-figures below come from r22's record, which holds the before-and-after table against release 1.1.
-The commits from 52690b0 to ee0c464 add the gate slack report, the run records and documents; they
-do not change the design or the flow. The commits after ee0c464 carry release 2.1's lock rule in the
-sequencer (Q1 of the design review, run r26), which is not yet laid out or signed off.
+**Release 2.1 is commit e526d16.** Run r28 built it from a clean clone of that commit with an empty
+build folder and the locked files beside the clone, by one `make signoff SIGNOFF_FLAGS=--release`,
+and gave **SIGNOFF PASS** on the release bars with `lock` compared, nothing on the pending list, 37.94
+mW in the peak workload's window against at most 45.0, and every own check passing, the spare cell
+check among them (`runs/r28_release_signoff_2_1.rst`, which holds the before-and-after table against
+release 2.0). The recording run r29 (`--record`, with the kit's extra DRC rules) from a clean clone of the same commit had not ended when this was written. The lock rule's host unit runs fail on release 2.0's RTL and pass on 2.1's
+(run r26), and the outline is 56% of 2.1's placed area with the spares (run r27). The commits after
+e526d16 add the run records, hand-off views, pictures and documents, and a hand-off check that now
+counts the spares' open outputs; they do not change the design or the flow.
 
-Closed in release 2.0: the power goal (36.86 mW in the peak workload's window against at most 45.0, from
-48.98 mW in release 1.1), register clock gating by synthesis (633 gates for 4,568 of 6,604 flip-flops),
-`scan_out` held at 0 outside scan mode, the outline set again at the RTL freeze (1,882.56 um core,
-2,612.56 um die, 56.83% routed), sign-off with setup and hold met in every mode and corner, each
-gate's enable within the 7.8 ns budget (gate slack report on r24's layout), IR drop and current
-density at 1.25 times the new power, DRC with the extra rules and density rules, LVS, the multiplier
-proof of the gated netlist, the hand-off views with their consumer check, pad list and grid report
-(run r25), and the plan's review (G1 to G10 in `doc/design_review.rst`).
+Closed in release 2.1: the lock rule (Q1 of the design review), with host unit runs that sweep the
+landing of CONTROL.adc_reset against a symbol's completion, the end of the FFT and a waiting decode,
+a fault patch caught by `tests/review/run.sh` and by sign-off's fault list; 67 spare cell clusters
+(1,608 cells, 21,882 um2) with their flip-flops on the core clock tree, checked on the final netlist
+and DEF with three planted faults, marked on the layout pictures and listed in
+`handoff/spare_cells.csv`; the outline set again at the freeze (1,894.08 um core, 2,624.08 um die,
+55.9% placed, 56.76% routed) and 2.1's die held as a goal of the sign-off configuration; setup +0.749
+ns and hold +0.083 ns in every mode and corner; IR drop and current density at 1.25 times the power;
+DRC and LVS; the hand-off views with their consumer check, pad list and grid report (run r28); the
+plan's review (S1 to S5 in `doc/design_review.rst`); and `make signoff` leaves the committed pad
+list as it is.
 
-Open and known weaknesses: sign-off's SRAM power reads the macros' conditional power as if their pins
-were independent, and counted by accesses the chip would draw about 44.9 mW, just inside the goal
-(runs r18, r22); no budget per level of gating was set (G5); the outline rule does not budget the
-tree's growth (G6); the multiplier proof reads inferred clock gates as enables, so their own
-behaviour rests on the equivalence check of the whole netlist; six mutants survive in sign-off's
-count, the same as in 1.x, because the top-level bench is locked, and each is killed by a unit bench
-or proved equivalent by `tools/mutant_proofs` (7 of 7 on release 2.0's RTL, run r24's record); the
-gate-level BIST runs without delays, and no ATPG patterns exist; `make signoff` rewrites the header
-lines of the committed `doc/pad_list.rst` without a run name (run r25).
+Open and known weaknesses: the locked limits still state the 1.x outline as the die bound, because
+only their owner can change a locked file, so 2.1's die is held by the project's own sign-off
+configuration instead (S5); the spares take 2.7% of the placed area, not the planned 2%, because the
+kit's fanout limit needs six tie cells in a cluster, and they draw 1.08 mW, not the planned 0.5 mW,
+because the tree's leaf buffers that drive their flip-flops count too; no metal-only fix flow that
+uses the spares exists yet; sign-off's SRAM power reads the macros' conditional power as if their
+pins were independent, and with the SRAM clock pins counted by accesses, `make power-analysis` on
+run r28 puts release 2.1 at 46.02 mW, 1.02 mW over the goal (release 2.0: 44.93 mW, just inside),
+the step being the spares' 1.08 mW, so the goal is met only by sign-off's own figure; no budget per level of gating was set (G5); the outline rule does not budget the tree's
+growth (G6); the multiplier proof reads inferred clock gates as enables; six mutants survive in
+sign-off's count because the top-level bench is locked, and each is killed by a unit bench or proved
+equivalent by `tools/mutant_proofs` (7 of 7 on release 2.1's RTL, this session's run of the
+script); the gate-level BIST runs without delays, and no ATPG patterns exist; a seek that ends by
+itself while the decode of its last SIC load waits no longer decodes in 2.1 (interface guide, "Loss
+of lock").
 
-Releases 1.0 and 1.1 are rebuilt from their own commits: check out ea9c6ea and run
-`make signoff SIGNOFF_FLAGS=--release` for 1.0, or check out 56c2b7f and
-run the same command, which builds 1.0 and then the ECO of 1.1. Their run records (r12, r13, r16,
-r17) stay in `runs/`. Release 2.0's RTL and bench are those of release 1.1, with the ECO patch of
-1.1 rolled in, and HEAD adds the lock rule of release 2.1 to them.
+Release 2.0 is rebuilt from its own commit: check out 52690b0 and run
+`make signoff SIGNOFF_FLAGS=--release`. Releases 1.0 and 1.1 are rebuilt the same way from ea9c6ea
+and 56c2b7f (the latter builds 1.0 and then the ECO of 1.1). Their run records stay in `runs/`.
+Release 2.1's bench is release 2.0's, which is release 1.1's with the ECO patch of 1.1 rolled in.
 
-| Target (specification) | Release 2.0 | Run |
+| Target (specification) | Release 2.1 | Run |
 |---|---|---|
-| Power of the peak workload at the slow corner at most 45.0 mW | 36.86 mW (1.1: 48.98 mW); 44.93 mW if the SRAMs are counted by accesses | r22, r24 |
-| Beacon search lane-cycles at most 280,000 | 133,150 cycles at two lanes, 266,300 lane-cycles | r22, r24 |
-| Sign-off size ceiling 62,000 cells | 40,056 synthesized cells, 38,318 logic cells | r22, r24 |
-| Core outline from 56% utilization at RTL freeze, within 57% when routed, die at most the 1.x outline | 1,882.56 um core, 2,612.56 um die; 56.0% placed, 56.83% routed | r22, r24 |
-| Setup in every mode at every corner | worst +0.349 ns (output `bist_fail`, func and bist, slow) | r22, r24 |
-| Clock gate enables within 7.8 ns of the launching edge at the slow corner | latest 6.674 ns of 651 gates on the core clock; gating setup +1.757 ns, hold +0.277 ns in every mode and corner | r24 (gate slack report) |
-| Hold in every mode at every corner | worst +0.067 ns (fast corner) | r22, r24 |
-| Static IR drop at most 2% per rail at 1.25 times the workload's power | 0.362% at 1.25 times 36.86 mW | r22, r24 |
-| Supply current density within 70% of the LEF limit at 1.25 times that power | worst 33.9% of that share; worst via 55.9% read per um2 of cut | r22, r24 |
-| DRC and LVS on the final GDS with seal ring and fill | clean with the main deck, extra rules and density rules; LVS 26 of 26 | r22, r24 |
-| Six scan chains balanced within one flip-flop, every flip-flop shifting | 1,100 to 1,101 flip-flops a chain; every gate's test enable on `scan_en`; scan shift through all six passes on the final netlist | r22, r24 |
-| Bench on RTL, synthesized and final netlists; coverage; mutants; planted faults | all pass; 97.03% lines, 96.24% branches; 26 of 30 and 18 of 20 mutants; 21 of 21 faults caught | r22, r24 |
+| Power of the peak workload at the slow corner at most 45.0 mW | 37.94 mW (2.0: 36.86 mW) | r28 |
+| Beacon search lane-cycles at most 280,000 | 133,150 cycles at two lanes, 266,300 lane-cycles | r28 |
+| Sign-off size ceiling 62,000 cells | 39,913 synthesized cells, 38,254 logic cells | r28 |
+| Core outline from 56% utilization at RTL freeze, within 57% when routed, die within the earlier outline | 1,894.08 um core, 2,624.08 um die (6.89 mm2); 55.9% placed, 56.76% routed | r27, r28 |
+| Setup in every mode at every corner | worst +0.749 ns (func and bist, slow) | r28 |
+| Clock gate enables within 7.8 ns of the launching edge at the slow corner | latest 6.833 ns of 651 gates on the core clock; gating setup +1.773 ns, hold +0.285 ns in every mode and corner | r28 (gate slack report) |
+| Hold in every mode at every corner | worst +0.083 ns (fast corner) | r28 |
+| Static IR drop at most 2% per rail at 1.25 times the workload's power | 0.305% at 1.25 times 37.94 mW | r28 |
+| Supply current density within 70% of the LEF limit at 1.25 times that power | worst 28.4% of that share; worst via 51.0% read per um2 of cut | r28 |
+| DRC and LVS on the final GDS with seal ring and fill | clean with the main deck and density rules; LVS 26 of 26; the kit's extra rules not yet run on 2.1 (recording run r29 under way) | r28 |
+| Six scan chains balanced within one flip-flop, every flip-flop shifting | 1,100 to 1,101 flip-flops a chain, the 134 spare flip-flops outside them; every gate's test enable on `scan_en`; scan shift through all six passes on the final netlist | r28 |
+| Spare cells for metal-only fixes, within about 200 um of every cell | 67 clusters, 1,608 cells, 21,882 um2; farthest placed cell 227.0 um, limit 240 um | r28 |
+| Bench on RTL, synthesized and final netlists; coverage; mutants; planted faults | all pass; 97.03% lines, 96.19% branches; 26 of 30 and 18 of 20 mutants; 22 of 22 faults caught, Q1's among them | r28 |
 
 ## Using the repository
 
@@ -85,19 +93,21 @@ to a scratch folder if you like.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vector check, the own checks' cases, the BIST on the RTL, unit benches, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL in two steps, the early sign-off on the placed design, and the floorplan check |
+| `make ci` | the test command: vector check, the own checks' cases, the BIST on the RTL, unit benches, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL in two steps, the early sign-off on the placed design, the floorplan check, and the spare cell check with its planted faults |
 | `make unit-<name>` | one unit's bench (capture, fft, loader, correlator, ldpc, host, infra) |
 | `make unit-host-lock-rule` | the host unit runs of the lock rule alone, ending in a verdict line for sign-off's fault list |
 | `make synth` | the core's synthesis with register clock gating, then the chip's |
-| `make flow` | synthesis, floorplan, scan, power grid, placement and repair, with the placed picture and the floorplan check |
+| `make flow` | synthesis, floorplan, scan, power grid, placement with the spare cells, and repair, with the placed picture, the floorplan check and the spare cell check with its planted faults |
 | `make final` | the flow on to clock trees, routing, the ECO stage and the GDS with seal ring and fill |
-| `make signoff` | every stage from a clean checkout to the GDS, the whole sign-off of `signoff/cdr_seek.toml`, and the project's own checks on the final netlist and DEF (equivalence of the final netlist, scan shift, four-state reset, IR drop and current density at 1.25 times the workload's power, utilization, clock trees with each gated group, multiplier proof, gate-level BIST of each memory, pad list and its cases, the pad list against release 1.1); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that file |
+| `make signoff` | every stage from a clean checkout to the GDS, the whole sign-off of `signoff/cdr_seek.toml`, and the project's own checks on the final netlist and DEF (equivalence of the final netlist, scan shift, four-state reset, the spare cells and their planted faults, IR drop and current density at 1.25 times the workload's power, utilization, clock trees with each gated group, multiplier proof, gate-level BIST of each memory, pad list and its cases, the pad list against release 1.1); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that file |
 | `make power-analysis` | power by unit and kind, register banks, SRAM accesses and levers from a sign-off run (`POWER_SIGNOFF=build/signoff/full` by default) |
 | `make gate-slack` | each clock gate's enable slack and arrival in every mode and corner, against the 7.8 ns budget, from a sign-off run's parasitics |
 | `python3 tools/mutant_proofs/check_survivors.py --out DIR --threads 4` | the unit-bench kills and proofs of the six mutants that survive sign-off's count |
 | `make grid-report GRID_REPORT_RUN=rNN` | `doc/grid_report.rst` and its drop maps from a sign-off run |
 | `make handoff-repeat handoff-check handoff-check-cases` | the hand-off views built twice and compared, their consumer check and its planted faults |
-| `make pad-list` | `handoff/pad_list.csv` and `doc/pad_list.rst` from the final DEF |
+| `make pad-list` | the pad list of the final DEF in `build/pad_list/list`; `make pad-list-doc PAD_LIST_RUN=rNN` copies it to `handoff/pad_list.csv` and `doc/pad_list.rst` |
+| `make check-spares check-spares-cases` | the spare cell check on a netlist and DEF (the placed ones by default, `CHECKS_NETLIST` and `CHECKS_DEF` for others) and its three planted faults |
+| `make spare-list-doc SPARE_LIST_RUN=rNN` | `handoff/spare_cells.csv` from the final DEF |
 | `tests/review/run.sh` | the bench with each design review fix removed in a copy |
 
 Sign-off is the installed command `signoff`, configured in `signoff/cdr_seek.toml`, which includes
@@ -108,8 +118,8 @@ signed off.
 
 - `doc/specification.rst` with the unit sections in `doc/spec/`: the specification, floorplan, clocking and power
 - `doc/interface.rst`: pins, SPI, registers, result word and resets, for the integrator
-- `doc/release_notes.rst`: what releases 2.0, 1.1 and 1.0 contain
+- `doc/release_notes.rst`: what releases 2.1, 2.0, 1.1 and 1.0 contain
 - `doc/eco.rst`: how release 1.1 was built on release 1.0's layout (from its own commit)
-- `doc/handoff.rst`, `doc/pad_list.rst`, `doc/grid_report.rst`: hand-off notes, pad list and grid report
+- `doc/handoff.rst`, `doc/pad_list.rst`, `doc/grid_report.rst`, `handoff/spare_cells.csv`: hand-off notes, pad list, grid report and spare cell list
 - `doc/design_review.rst`: the review findings, the tests that cover them and what removing each fix shows
 - `runs/README.rst`: the run table and the record of each run that decided something
