@@ -320,6 +320,13 @@ clone's ``git status`` was clean after the run.
 
 The picture is the routed chip of this run, with each spare cluster marked by a white square.
 
+The unit-bench kills and proofs of the six mutants that survive sign-off's count
+(``python3 tools/mutant_proofs/check_survivors.py --out DIR --threads 4``) passed 7 of 7 at commit
+bafd92b, whose RTL and benches equal e526d16's. The script makes each of the six changes from its
+own description. Sign-off now numbers three of them 26, 98 and 104, and the changes it names for
+them (``partial_low`` never reset, ``p3_valid`` never reset, ``finish_pending`` inverted) are the
+ones that the script makes under its numbers 27, 97 and 103.
+
 What was not run
 ----------------
 

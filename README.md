@@ -57,8 +57,8 @@ run r28 puts release 2.1 at 46.02 mW, 1.02 mW over the goal (release 2.0: 44.93 
 the step being the spares' 1.08 mW, so the goal is met only by sign-off's own figure; no budget per level of gating was set (G5); the outline rule does not budget the tree's
 growth (G6); the multiplier proof reads inferred clock gates as enables; six mutants survive in
 sign-off's count because the top-level bench is locked, and each is killed by a unit bench or proved
-equivalent by `tools/mutant_proofs` (7 of 7 on release 2.1's RTL, this session's run of the
-script); the gate-level BIST runs without delays, and no ATPG patterns exist; a seek that ends by
+equivalent by `tools/mutant_proofs` (7 of 7 on release 2.1's RTL and unit benches at commit
+bafd92b, which e526d16 leaves unchanged there); the gate-level BIST runs without delays, and no ATPG patterns exist; a seek that ends by
 itself while the decode of its last SIC load waits no longer decodes in 2.1 (interface guide, "Loss
 of lock").
 
