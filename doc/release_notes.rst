@@ -11,8 +11,10 @@ fixes in metal alone. Its outline was set again from 56% utilization at its own 
 spares in the placed area. Run r28 rebuilt it from a clean clone of that commit with an empty build
 folder and the locked files beside it (``make signoff SIGNOFF_FLAGS=--release``) and gave SIGNOFF
 PASS on sign-off's release bars, with the locked files compared, nothing on the pending list and
-every own check passing, the spare cell check among them. Figures below come from run r28 unless
-another run is named.
+every own check passing, the spare cell check among them. The recording run r29 (``--record``,
+with the kit's extra DRC rules) from a clean clone of the same commit also gave SIGNOFF PASS with
+every own check passing, built the same final DEF and netlist, and wrote the same recorded figures.
+Figures below come from run r28 unless another run is named.
 
 What changed
 ~~~~~~~~~~~~
@@ -61,7 +63,8 @@ Sign-off and checks
   power against 2%, worst supply current density 28.4% of 70% of the LEF limit, and the worst via
   51.0% of that share read per um2 of cut (``doc/grid_report.rst``).
 * Layout: 55.9% of the core placed and 56.76% routed; LVS 26 of 26; DRC with the kit's main deck
-  and density rules clean. The kit's extra DRC rules, which a release run leaves out, were not yet run on 2.1: the recording run r29 was under way when this was written.
+  and density rules clean. The kit's extra DRC rules, which a release run leaves out, were clean
+  in the recording run r29.
 * Function: the locked bench on the RTL and, in sign-off's gate simulation, on the synthesized and
   final netlists; 97.03% line and 96.19% branch coverage; 26 of 30 and 18 of 20 mutants caught, the
   same six survivors as in 2.0 under new numbers, killed or proved by ``tools/mutant_proofs`` (7 of

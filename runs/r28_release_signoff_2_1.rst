@@ -330,5 +330,5 @@ ones that the script makes under its numbers 27, 97 and 103.
 What was not run
 ----------------
 
-The kit's extra DRC rules were not run here. The gate-level BIST still runs without delays, and no
-ATPG patterns exist.
+The kit's extra DRC rules were not run here. The recording run r29 ran them on the same layout and
+they were clean. The gate-level BIST still runs without delays, and no ATPG patterns exist.

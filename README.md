@@ -19,7 +19,7 @@ spare cell clusters.
 
 | Release | Commit | Sign-off | What it is |
 |---|---|---|---|
-| 2.1 | e526d16 (runs r28, r29) | **SIGNOFF PASS** on the release bars, run r28, with the locked files compared and every own check passing; the recording run r29 from a clean clone of the same commit had not ended when this was written | release 2.0 with the sequencer's lock rule (Q1) and 67 spare cell clusters, on an outline set again at its RTL freeze |
+| 2.1 | e526d16 (runs r28, r29) | **SIGNOFF PASS** on the release bars, run r28, with the locked files compared and every own check passing; recording run r29 also SIGNOFF PASS, with the extra DRC rules | release 2.0 with the sequencer's lock rule (Q1) and 67 spare cell clusters, on an outline set again at its RTL freeze |
 | 2.0 | 52690b0 (runs r24, r25) | **SIGNOFF PASS** on the release bars, run r25, every own check passing; recording run r24 also SIGNOFF PASS | register clock gating and `scan_out` held low outside scan mode, on an outline set again at its RTL freeze |
 | 1.1 | 56c2b7f | **SIGNOFF PASS** on the release bars, run r17; recording run r16 also SIGNOFF PASS | release 1.0's routed layout with a functional ECO that fixes P1 and P2 |
 | 1.0 | ea9c6ea | **SIGNOFF PASS** on the release bars, run r12; recording run r13 | the first release; has the known faults P1 and P2 |
@@ -29,8 +29,11 @@ build folder and the locked files beside the clone, by one `make signoff SIGNOFF
 and gave **SIGNOFF PASS** on the release bars with `lock` compared, nothing on the pending list, 37.94
 mW in the peak workload's window against at most 45.0, and every own check passing, the spare cell
 check among them (`runs/r28_release_signoff_2_1.rst`, which holds the before-and-after table against
-release 2.0). The recording run r29 (`--record`, with the kit's extra DRC rules) from a clean clone of the same commit had not ended when this was written. The lock rule's host unit runs fail on release 2.0's RTL and pass on 2.1's
-(run r26), and the outline is 56% of 2.1's placed area with the spares (run r27). The commits after
+release 2.0). The recording run r29, `make signoff SIGNOFF_FLAGS=--record` with the kit's extra DRC
+rules from a clean clone of the same commit with the locked files beside it, also gave **SIGNOFF
+PASS** with every own check passing, built the same final DEF and netlist, and wrote the committed
+figures unchanged (`runs/r29_record_signoff_2_1.rst`). The lock rule's host unit runs fail on
+release 2.0's RTL and pass on 2.1's (run r26), and the outline is 56% of 2.1's placed area with the spares (run r27). The commits after
 e526d16 add the run records, hand-off views, pictures and documents, and a hand-off check that now
 counts the spares' open outputs; they do not change the design or the flow.
 
@@ -42,7 +45,7 @@ and DEF with three planted faults, marked on the layout pictures and listed in
 `handoff/spare_cells.csv`; the outline set again at the freeze (1,894.08 um core, 2,624.08 um die,
 55.9% placed, 56.76% routed) and 2.1's die held as a goal of the sign-off configuration; setup +0.749
 ns and hold +0.083 ns in every mode and corner; IR drop and current density at 1.25 times the power;
-DRC and LVS; the hand-off views with their consumer check, pad list and grid report (run r28); the
+DRC with the extra rules and density rules, LVS; the hand-off views with their consumer check, pad list and grid report (run r28); the
 plan's review (S1 to S5 in `doc/design_review.rst`); and `make signoff` leaves the committed pad
 list as it is.
 
@@ -54,12 +57,12 @@ because the tree's leaf buffers that drive their flip-flops count too; no metal-
 uses the spares exists yet; sign-off's SRAM power reads the macros' conditional power as if their
 pins were independent, and with the SRAM clock pins counted by accesses, `make power-analysis` on
 run r28 puts release 2.1 at 46.02 mW, 1.02 mW over the goal (release 2.0: 44.93 mW, just inside),
-the step being the spares' 1.08 mW, so the goal is met only by sign-off's own figure; no budget per level of gating was set (G5); the outline rule does not budget the tree's
-growth (G6); the multiplier proof reads inferred clock gates as enables; six mutants survive in
+the step being the spares' 1.08 mW, so the goal is met only by sign-off's own figure; no budget
+per level of gating was set (G5); the outline rule does not budget the tree's growth (G6); the multiplier proof reads inferred clock gates as enables; six mutants survive in
 sign-off's count because the top-level bench is locked, and each is killed by a unit bench or proved
 equivalent by `tools/mutant_proofs` (7 of 7 on release 2.1's RTL and unit benches at commit
-bafd92b, which e526d16 leaves unchanged there); the gate-level BIST runs without delays, and no ATPG patterns exist; a seek that ends by
-itself while the decode of its last SIC load waits no longer decodes in 2.1 (interface guide, "Loss
+bafd92b, which e526d16 leaves unchanged there); the gate-level BIST runs without delays, and no
+ATPG patterns exist; a seek that ends by itself while the decode of its last SIC load waits no longer decodes in 2.1 (interface guide, "Loss
 of lock").
 
 Release 2.0 is rebuilt from its own commit: check out 52690b0 and run
@@ -78,7 +81,7 @@ Release 2.1's bench is release 2.0's, which is release 1.1's with the ECO patch 
 | Hold in every mode at every corner | worst +0.083 ns (fast corner) | r28 |
 | Static IR drop at most 2% per rail at 1.25 times the workload's power | 0.305% at 1.25 times 37.94 mW | r28 |
 | Supply current density within 70% of the LEF limit at 1.25 times that power | worst 28.4% of that share; worst via 51.0% read per um2 of cut | r28 |
-| DRC and LVS on the final GDS with seal ring and fill | clean with the main deck and density rules; LVS 26 of 26; the kit's extra rules not yet run on 2.1 (recording run r29 under way) | r28 |
+| DRC and LVS on the final GDS with seal ring and fill | clean with the main deck, extra rules and density rules; LVS 26 of 26 | r28, r29 |
 | Six scan chains balanced within one flip-flop, every flip-flop shifting | 1,100 to 1,101 flip-flops a chain, the 134 spare flip-flops outside them; every gate's test enable on `scan_en`; scan shift through all six passes on the final netlist | r28 |
 | Spare cells for metal-only fixes, within about 200 um of every cell | 67 clusters, 1,608 cells, 21,882 um2; farthest placed cell 227.0 um, limit 240 um | r28 |
 | Bench on RTL, synthesized and final netlists; coverage; mutants; planted faults | all pass; 97.03% lines, 96.19% branches; 26 of 30 and 18 of 20 mutants; 22 of 22 faults caught, Q1's among them | r28 |
