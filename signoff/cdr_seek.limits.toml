@@ -112,11 +112,12 @@ figure = "beacon_search_lane_cycles"
 value = "bench_beacon_search_cycles * bench_correlator_lanes"
 max = 280000
 
-# die: the square outline is set at each RTL freeze from 56% utilization, and is at most the first
-# outline (a 1,905.12 um core inside the pad ring, bond pads and seal ring, 2,635.12 um on a side)
+# die: the square outline is set at each RTL freeze from 56% utilization; later releases keep to
+# the base with spare cells (a 1,894.08 um core inside the pad ring, bond pads and seal ring,
+# 2,624.08 um on a side)
 [[goal]]
 figure = "die_area_um2"
-max = 6944000
+max = 6885796
 
 # power of the peak workload at the slow corner: with the clocks of holding registers gated, at least
 # 8% below the 48.98 mW of the first outline's last release

@@ -223,8 +223,3 @@ name = "q1_lock_rule"
 patch = "tests/review/q1.patch"
 command = "make unit-host-lock-rule"
 says = "lock rule: a host run FAILED"
-
-# die of release 2.1, set at its RTL freeze: a 1,894.08 um core, 2,624.08 um on a side
-[[goal]]
-figure = "die_area_um2"
-max = 6885796
