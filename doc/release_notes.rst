@@ -44,9 +44,13 @@ What changed
      - 56.76%
 
 A blocked start is dropped, and the seek clears the symbols it still holds when it writes its
-result, so the next seek starts from empty capture pairs. One case changes for the host: a seek that
-ends by itself (a symbol out of order) while the decode of its last SIC load waits no longer
-decodes, so LDPC_RESULT and SIC_WORD keep the values of the last decode that ran. The pads keep
+result, so the next seek starts from empty capture pairs. Correction: these notes first said that
+a seek that ends by itself (a symbol out of order) while the decode of its last SIC load waits no
+longer decodes. It still decodes, as in release 2.0, because stopping the capture front end leaves
+its lock set and the rule lets the waiting decode start. LDPC_RESULT and SIC_WORD then hold that
+decode, and the result word follows it, up to one decode at the configured iterations after the
+stop (78,953 cycles at 20 iterations and 248,330 at 63 in the host unit run ``lock_rule_decode``
+of run r31). This is finding U2 of the design review. The pads keep
 their count, sides, order, names, cells and supplies, and only their positions follow the larger
 die (``handoff/pad_list.csv``). Pins, registers, the bench and its vector files are those of
 release 2.0.

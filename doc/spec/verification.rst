@@ -367,8 +367,8 @@ At each landing the result must come within 16 cycles of the later of the landin
 the step under way, as one result word with one channel_done, the timeout word, and no unit start
 decided in or after the landing's cycle. The capture must stop within 16 cycles of the landing. The
 MER estimator's finish after the last SIC load counts as part of that load. The seek that stops
-itself must write the found result within 16 cycles of the later of its lock's fall and the load's
-end, without a decode. A seek that ends must hold no symbol and have given both pairs back to the
+itself keeps the capture locked, so it must run its waiting decode, write the found result within
+16 cycles of the decode's end, and leave LDPC_RESULT and SIC_WORD holding that decode. A seek that ends must hold no symbol and have given both pairs back to the
 capture.
 
 The workload run printed ``beacon_search_cycles`` 133,150 and ``correlator_lanes`` 2, so the product

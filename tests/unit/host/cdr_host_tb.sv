@@ -132,6 +132,21 @@ module cdr_host_tb;
   logic        crc_ok = 1'b0;
   logic [31:0] sic_word = 32'hDEAD_BEEF;
 
+  // Load the next decode's results when it ends
+  logic [5:0]  decode_iterations = 6'd17;
+  logic        decode_parity_ok = 1'b1;
+  logic        decode_crc_ok = 1'b0;
+  logic [31:0] decode_sic_word = 32'hDEAD_BEEF;
+
+  always @(posedge clk) begin
+    if (ldpc_done) begin
+      iterations <= decode_iterations;
+      parity_ok <= decode_parity_ok;
+      crc_ok <= decode_crc_ok;
+      sic_word <= decode_sic_word;
+    end
+  end
+
   cdr_regs #(.LANES(LANES)) u_regs (
     .clk(clk), .rst_n(rst_core_n),
     .spi_cs_n(spi_cs_n), .test_mode(test_mode), .spi_armed(spi_armed),
@@ -1184,11 +1199,14 @@ module cdr_host_tb;
 
   // Lock rule
   // The stand-ins take the chip's cycle counts at N = 2,048 and two lanes for the step that a landing
-  // could start, so the delays that the sweeps print are the chip's. The symbol period stays short.
+  // could start, so the delays that the sweeps print are the chip's. The symbol period stays short. A decode
+  // without early stop takes 3,939 cycles an iteration plus 153 in the decoder's unit bench, so 78,933 at 20
+  // iterations and 248,310 at 63.
   localparam int CHIP_FFT_CYCLES = 22536;
   localparam int CHIP_SEARCH_CYCLES = 133150;
   localparam int CHIP_LOAD_CYCLES = 80518;
   localparam int CHIP_DECODE_CYCLES = 78933;
+  localparam int CHIP_DECODE_63_CYCLES = 248310;
   localparam int CAPTURE_SYNC_CYCLES = 2;
 
   int   landing_latency = 0;
@@ -1209,8 +1227,12 @@ module cdr_host_tb;
   logic late_decode = 1'b0;
   logic adc_reset_before = 1'b0;
   logic locked_before = 1'b0;
-  logic watch_lock_fall = 1'b0;
+  logic watch_self_stop = 1'b0;
   logic decode_waiting = 1'b0;
+  logic locked_at_landing = 1'b0;
+  logic locked_at_result = 1'b0;
+  int   decode_start_cycle = -1;
+  int   decode_done_cycle = -1;
 
   // Steps under way, without those decided after the landing
   function automatic logic step_under_way();
@@ -1227,19 +1249,22 @@ module cdr_host_tb;
 
   // Stamp the events of a landing in the cycles that sample them
   // A start decided in the landing's cycle or later is late: its launch shows from the next cycle and its
-  // start pulse one cycle after that. With watch_lock_fall set, the fall of the lock counts as the landing.
+  // start pulse one cycle after that. With watch_self_stop set, the seek's own stop of the capture counts as
+  // the landing.
   task automatic note_lock_rule_events();
-    logic lock_fell = locked_before && !capture_locked;
     if (capture_locked && !locked_before) lock_cycle = cycle;
     locked_before = capture_locked;
     if (capture_symbol_done) symbol_cycle = cycle;
     if (fft_start) fft_start_cycle = cycle;
     if (fft_done) fft_done_cycle = cycle;
     if (loader_done) loader_done_cycle = cycle;
+    if (ldpc_start) decode_start_cycle = cycle;
+    if (ldpc_done) decode_done_cycle = cycle;
 
-    if ((control_adc_reset && !adc_reset_before) || (watch_lock_fall && lock_fell)) begin
+    if ((control_adc_reset && !adc_reset_before) || (watch_self_stop && capture_stop && (landing_cycle < 0))) begin
       landing_cycle = cycle;
       decode_waiting = u_sequencer.decode_pending;
+      locked_at_landing = capture_locked;
       stop_cycle = -1;
       result_cycle = -1;
       step_end_cycle = -1;
@@ -1262,7 +1287,10 @@ module cdr_host_tb;
       end
       if ((step_end_cycle < 0) && !step_under_way()) step_end_cycle = cycle;
       if ((stop_cycle < 0) && capture_stop) stop_cycle = cycle;
-      if ((result_cycle < 0) && channel_done) result_cycle = cycle;
+      if ((result_cycle < 0) && channel_done) begin
+        result_cycle = cycle;
+        locked_at_result = capture_locked;
+      end
     end
   endtask
 
@@ -1476,37 +1504,79 @@ module cdr_host_tb;
 
   // Stop a seek for a symbol out of order while its decode waits for the last SIC load's writes
   // The beacon search outlasts two symbols and the load two more, so the first pilot symbol is dropped and
-  // a later one waits when the load ends. The seek then stops the capture itself, and its lock falls.
-  task automatic found_stop_with_decode_waiting();
-    string label = "lock_rule_decode: seek stopped by a symbol out of order while the decode waits";
+  // a later one waits when the load ends. The seek then stops the capture itself. The stop leaves the lock
+  // set, so the lock rule lets the waiting decode start, and the result waits for the whole decode.
+  task automatic self_stop_with_decode_waiting(input int max_iter, input int decode_cycles, output int delay);
+    string label;
+    logic [31:0] value;
+    logic [31:0] ldpc_before;
+    logic [31:0] sic_before;
+    logic [31:0] ldpc_expected;
     int dones_before;
     int writes_before;
     int decodes_before = u_units.decode_runs;
     int dropped_before = u_units.symbols_dropped;
-    int later;
     int begin_cycle = cycle;
+    label = $sformatf("lock_rule_decode: seek that stops itself while the decode waits, %0d iterations", max_iter);
+
+    // give the waiting decode results unlike the last ones
+    spi_write_one(16'h000C, {23'd0, 1'b0, 2'd0, 6'(max_iter)});
+    spi_read_one(16'h0016, ldpc_before);
+    spi_read_one(16'h0017, sic_before);
+    decode_iterations = 6'(max_iter);
+    decode_parity_ok = !parity_ok;
+    decode_crc_ok = !crc_ok;
+    decode_sic_word = ~sic_word;
+    ldpc_expected = {22'd0, decode_crc_ok, decode_parity_ok, 2'd0, decode_iterations};
+
+    // run the seek, with its stop of the capture as the landing
     u_units.search_cycles = 16000;
     u_units.load_cycles = 20000;
-    u_units.decode_cycles = CHIP_DECODE_CYCLES;
-    watch_lock_fall = 1'b1;
+    u_units.decode_cycles = decode_cycles;
+    landing_cycle = -1;
+    watch_self_stop = 1'b1;
     lock_rule_seek(dones_before, writes_before);
-    while ((channel_dones == dones_before) && (cycle < begin_cycle + 400000)) begin
+    while ((channel_dones == dones_before) && (cycle < begin_cycle + 400000 + decode_cycles)) begin
       @(posedge clk);
     end
     wait_idle(200000);
-    watch_lock_fall = 1'b0;
-    later = (step_end_cycle > landing_cycle) ? step_end_cycle : landing_cycle;
-    $display("%s: result %0d cycles after the lock fell, %0d after the later of that and the end of the step under way, %0d starts after the fall",
-             label, result_cycle - landing_cycle, result_cycle - later, late_starts);
+    watch_self_stop = 1'b0;
+    delay = result_cycle - landing_cycle;
+    $display("%s: result %0d cycles after the stop, decode of %0d cycles started %0d cycles after the stop, result %0d cycles after its end, %0d starts after the stop",
+             label, delay, decode_done_cycle - decode_start_cycle, decode_start_cycle - landing_cycle,
+             result_cycle - decode_done_cycle, late_starts);
+
+    // the stop, the decode and the late result
     check_true({label, ": symbols dropped"}, u_units.symbols_dropped > dropped_before);
-    check_true({label, ": decode waiting when the lock fell"}, decode_waiting);
-    check({label, ": decodes"}, u_units.decode_runs - decodes_before, 0);
-    check({label, ": steps started after the lock fell"}, late_starts, 0);
-    check_true({label, ": result within 16 cycles of the later of the fall and the end of the step under way"},
-               (result_cycle > landing_cycle) && (result_cycle - later <= LOSS_END_CYCLES));
+    check_true({label, ": the seek stopped the capture"}, (landing_cycle >= 0) && (stop_cycle == landing_cycle));
+    check_true({label, ": decode waiting at the stop"}, decode_waiting);
+    check_true({label, ": lock held at the stop"}, locked_at_landing);
+    check({label, ": decodes"}, u_units.decode_runs - decodes_before, 1);
+    check_true({label, ": decode started after the stop"}, late_decode && (decode_start_cycle > landing_cycle));
+    check({label, ": steps started after the stop"}, late_starts, 1);
+    check_true({label, ": decode without early stop"},
+               u_units.decode_early_stop_log[(u_units.decode_runs - 1) % 16] == 1'b0);
+    check_true({label, ": result within 16 cycles of the decode's end"},
+               (result_cycle > decode_done_cycle) && (result_cycle - decode_done_cycle <= LOSS_END_CYCLES));
+    check_true({label, ": result one decode late"},
+               (delay > decode_cycles) && (delay <= decode_cycles + 2 * LOSS_END_CYCLES));
+
+    // the result word and the registers that the decode loads
     check({label, ": found result word"}, last_result, {3'b111, 2'b00, offset, 19'd0});
     check({label, ": channel_done events"}, channel_dones - dones_before, 1);
     check({label, ": result writes"}, result_writes - writes_before, 1);
+    spi_read_one(16'h0016, value);
+    check({label, ": LDPC_RESULT holds the decode after the stop"}, value, ldpc_expected);
+    check_true({label, ": LDPC_RESULT changed"}, value != ldpc_before);
+    spi_read_one(16'h0017, value);
+    check({label, ": SIC_WORD holds the decode after the stop"}, value, decode_sic_word);
+    check_true({label, ": SIC_WORD changed"}, value != sic_before);
+    check_true({label, ": lock held at the result"}, locked_at_result);
+    spi_read_one(16'h0004, value);
+    check({label, ": STATUS idle and still locked"}, value & 32'hF3, 32'h2);
+    check_true({label, ": capture stopped"}, !capture_busy);
+
+    spi_write_one(16'h000C, {23'd0, 1'b1, 2'd0, 6'd20});
     u_units.search_cycles = 1500;
     u_units.load_cycles = 400;
     u_units.decode_cycles = 900;
@@ -1515,6 +1585,8 @@ module cdr_host_tb;
   task automatic test_lock_rule_decode();
     logic broke;
     int delay;
+    int delay_20;
+    int delay_63;
     string broken = "";
     lock_rule_setup();
     for (int landing_offset = -8; landing_offset <= 24; landing_offset++) begin
@@ -1522,7 +1594,10 @@ module cdr_host_tb;
       if (broke) broken = {broken, $sformatf(" %s (%0d)", signed_text(landing_offset), delay)};
     end
     lock_rule_summary("lock_rule_decode", broken);
-    found_stop_with_decode_waiting();
+    self_stop_with_decode_waiting(20, CHIP_DECODE_CYCLES, delay_20);
+    self_stop_with_decode_waiting(63, CHIP_DECODE_63_CYCLES, delay_63);
+    $display("lock_rule_decode: a seek that stops itself gives its result %0d cycles after the stop at 20 iterations and %0d at 63",
+             delay_20, delay_63);
     check_true("MISO released while spi_cs_n is high", miso_released);
   endtask
 

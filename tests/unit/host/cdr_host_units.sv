@@ -169,10 +169,12 @@ module cdr_host_units (
       symbol_done <= 1'b0;
       symbol_dropped <= 1'b0;
       raw_done <= 1'b0;
+      // Keep the lock on stop, as the capture does
+      // Only an acquisition start, a raw capture start or an ADC reset while capturing clears it, so a
+      // seek that ends by itself leaves the lock set and its waiting decode passes the lock rule.
       if (stop) begin
         capture_mode <= CAPTURE_IDLE;
         capture_busy <= 1'b0;
-        locked <= 1'b0;
       end else if (acq_start) begin
         if (capture_busy) flag("acq_start while busy");
         capture_mode <= CAPTURE_ACQUIRE;
@@ -185,6 +187,7 @@ module cdr_host_units (
         if (capture_busy) flag("raw_start while busy");
         capture_mode <= CAPTURE_RAW;
         capture_busy <= 1'b1;
+        locked <= 1'b0;
         capture_count <= 0;
         capture_raw_target <= raw_pair;
         raw_runs++;

@@ -62,8 +62,9 @@ per level of gating was set (G5); the outline rule does not budget the tree's gr
 sign-off's count because the top-level bench is locked, and each is killed by a unit bench or proved
 equivalent by `tools/mutant_proofs` (7 of 7 on release 2.1's RTL and unit benches at commit
 bafd92b, which e526d16 leaves unchanged there); the gate-level BIST runs without delays, and no
-ATPG patterns exist; a seek that ends by itself while the decode of its last SIC load waits no longer decodes in 2.1 (interface guide, "Loss
-of lock").
+ATPG patterns exist; a seek that ends by itself while the decode of its last SIC load waits still runs that decode, so LDPC_RESULT
+and SIC_WORD hold it and the result word comes up to one decode at the configured iterations later, 78,953 cycles at 20 and 248,330
+at 63 in run r31 (interface guide, "Loss of lock").
 
 Release 2.0 is rebuilt from its own commit: check out 52690b0 and run
 `make signoff SIGNOFF_FLAGS=--release`. Releases 1.0 and 1.1 are rebuilt the same way from ea9c6ea
