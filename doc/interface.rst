@@ -273,7 +273,7 @@ listed read 0 and ignore writes. Writes to read-only registers are ignored. Unus
    * - 0x017
      - SIC_WORD
      - RO
-     - first 32 information bits of the last decode
+     - [31:0] payload bits 0 to 31 of the last decode in transmission order, bit k = SIC bit 2,048 + k
    * - 0x018
      - MER
      - RO
@@ -293,6 +293,11 @@ sections of the specification for the units that use them. The result registers 
 of those units directly. A unit holds its results from the end of its operation until its next
 start. The datapath reset clears them to 0, except the spectrum mode, which it sets to 7 (no
 decision).
+
+MER reads 255 (63.75 dB) with valid set when every equalized value of the SIC symbols saturates
+in the SIC loader (at +/-32,767), because the estimate's error power is then 0. You would take that
+reading for an excellent signal, and nothing in the register marks it. The MER unit bench gave
+255 with valid set for such values in run r31.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,8 +438,16 @@ load can start the decode, so the result comes one such step late (finding Q1 of
 review).
 
 A seek that ends for a reason of its own right after the last SIC load (a symbol out of order) also
-stops the capture front end. In release 2.1 the decode that still waits for that load's writes is
-then dropped, so LDPC_RESULT and SIC_WORD keep the values of the last decode that ran.
+stops the capture front end, but the stop leaves its lock set, so STATUS.locked stays 1. The rule
+therefore lets the decode that still waits for that load's writes start, as in release 2.0. That
+decode reads only the decoder's own memories, which the last load has filled, so it decodes a
+complete load. LDPC_RESULT and SIC_WORD then hold its results, and the found result word is written
+once it has ended, up to one decode at the configured max_iter after the stop. In the host unit run
+``lock_rule_decode`` of run r31, whose decoder stand-in takes the decoder's cycle counts without
+early stop, the result came 78,953 cycles (0.76 ms) after the stop at 20 iterations and 248,330
+cycles (2.38 ms) at 63. This ending is not a loss of lock, so the 16-cycle time above does not
+apply to it. Earlier editions of this guide and release 2.1's notes said that the decode is
+dropped, which the chip does not do (finding U2 of the design review).
 
 An ADC reset after the last pilot symbol has been taken (states 6 to 8) does not change the result,
 because the seek no longer uses the capture front end. An ADC reset before lock (state 2) restarts

@@ -5,8 +5,9 @@ The correlator (``cdr_correlator``) does three jobs. It finds the beacon's integ
 by correlating the FFT bins of one capture pair with the project's beacon reference at 129 offsets.
 It accumulates the power of the scattered pilots into the pilot RAM while the FFT writes its last
 stage. It decides the station's spectrum mode and sideband occupancy from the pilot RAM. The beacon
-search uses ``LANES`` multiply-accumulate lanes (2 to 8, 4 in the chip), and the pilot work runs
-independently of the search, so both can be busy at once in the peak workload.
+search uses ``LANES`` multiply-accumulate lanes (2 to 8), and the pilot work runs independently of
+the search, so both can be busy at once in the peak workload. The chip is built with two lanes,
+because ``cdr_seek_core`` passes ``LANES = 2`` in place of the unit's default of 4.
 
 The unit is built from ``cdr_corr_search`` (read sequence, differential products, shift line,
 lanes, peak tracker), ``cdr_corr_lane``, ``cdr_corr_reference`` (reference generator),

@@ -312,8 +312,9 @@ happens to satisfy every check after an iteration that still flipped a sign repo
 
 After the last iteration the decoder reads words 256 to 383 in order, shifts their eight sign bits
 into the CRC register lane 0 first, and sets ``res_crc_ok`` when the register ends at zero.
-``res_sic_word`` bit k is the decoded bit 2,048 + k (block column 8, bits 0 to 31), which is the
-sign of lane 0 of word 256 + k.
+``res_sic_word`` holds the first 32 payload bits in transmission order. Bit k is payload bit k, which
+is SIC bit 2,048 + k and the sign of lane k mod 8 of word 256 + k / 8. Bits 8m to 8m + 7 are therefore
+loaded with the eight sign bits of word 256 + m as the check pass reads words 256 to 259.
 
 The layer loop
 --------------
@@ -480,7 +481,7 @@ Ports
    * - ``res_sic_word``
      - 32
      - out
-     - decoded bits 2,048 to 2,079, bit k = codeword bit 2,048 + k
+     - payload bits 0 to 31, bit k = SIC bit 2,048 + k in transmission order
    * - ``llr_mem_*``
      - 512 x 64
      - bundle
@@ -504,8 +505,12 @@ decoder, pulses ``start`` and a load of address 300 while busy, and compares eve
 posterior words, the decoded bits, the iteration count, both flags and the SIC word with the
 model. The vectors come from ``tests/unit/ldpc/generate.py``, and ``make unit-ldpc`` regenerates
 them and fails when the committed ones differ. It then runs the bench once more with one expected
-posterior word spoiled, and that run must fail. The last run gave 73 passed, 0 failed, and 71
-passed, 2 failed for the spoiled run.
+posterior word spoiled, and that run must fail. On release 2.1's cases the last run gave 73
+passed, 0 failed, and 71 passed, 2 failed for the spoiled run. Release 2.2's patched bench adds 37
+cases with known payloads, whose SIC_WORD is checked against payload bits 0 to 31 in transmission
+order. ``make unit-ldpc-2-2`` gave 443 passed, 0 failed (441 and 2 for the spoiled run), and
+``make unit-ldpc-2-2-on-2-1``, the same bench on release 2.1's RTL, failed all 37 payload cases
+(run r30).
 
 .. list-table::
    :header-rows: 1
