@@ -127,3 +127,9 @@ set eco_setup_moves {size buffer}
 set eco_hold_cell sg13g2_dlygate4sd3_1
 set eco_hold_rounds 3
 set eco_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlhq* sg13g2_dlhr* sg13g2_dllr* sg13g2_antennanp}
+
+# Metal-only ECO
+# The touched nets are routed on Metal1 to Metal4 only, so Metal5 and the TopMetal layers of the supply grid keep
+# release 2.1's masks.
+set eco_layer_min Metal2
+set eco_layer_max Metal4
