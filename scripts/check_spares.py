@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Spare cell check
 import argparse
+import csv
 import re
 import sys
 from collections import Counter, defaultdict
@@ -60,6 +61,16 @@ def read_lef(paths):
     return masters
 
 
+# Read the rows of an ECO plan's cell table
+def read_plan(path, kind, use=None):
+    with open(path, newline="") as source:
+        reader = csv.DictReader(source)
+        missing = {"cell", "master", "kind", "use"} - set(reader.fieldnames or [])
+        if missing:
+            raise SystemExit(f"spares: {path} has no column {', '.join(sorted(missing))}")
+        return {row["cell"]: row for row in reader if row["kind"] == kind and (use is None or row["use"] == use)}
+
+
 # Read placed components
 def read_def(path):
     components = {}
@@ -94,6 +105,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--chains")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--used", help="cell table of an ECO plan, whose spare rows are the spares it took")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -107,6 +119,11 @@ def main():
     print(f"spares: reading {args.netlist} and {args.def_path}", flush=True)
     cells, alias = read_netlist(args.netlist)
     components = read_def(args.def_path)
+    used = read_plan(args.used, "spare") if args.used else {}
+    if args.used:
+        print(f"spares: {len(used)} spares used by the ECO in {args.used}", flush=True)
+        for name, row in sorted(used.items()):
+            print(f"spares:   {name} ({row['master']}, {row['use']})", flush=True)
 
     # Derive a cluster's cells
     def inputs(master):
@@ -175,6 +192,8 @@ def main():
                 if len(source) != 1:
                     floating.append(f"{name}/{pin}")
                     continue
+                if name in used:
+                    continue
                 driver = source[0][0]
                 want = tie_high if pin in high_pins else tie_low
                 if clusters[index].get(driver) != want:
@@ -196,13 +215,36 @@ def main():
     driving = []
     for members in clusters.values():
         for name, master in members.items():
-            if master not in logic:
+            if master not in logic or name in used:
                 continue
             for pin in outputs(master):
                 net = cells[name][1].get(pin)
                 if net and loads.get(resolve(alias, net)):
                     driving.append(f"{name}/{pin}")
-    report("outputs", not driving, f"{len(driving)} spare outputs drive a load {driving[:4]}")
+    report("outputs", not driving, f"{len(driving)} spare outputs of unused spares drive a load {driving[:4]}"
+           if args.used else f"{len(driving)} spare outputs drive a load {driving[:4]}")
+
+    # Check the spares that the ECO took
+    # Each must take a signal off its cluster's ties on one input at least and drive a load.
+    if args.used:
+        wrong_cell = []
+        idle = []
+        for name, row in sorted(used.items()):
+            match = SPARE.match(name)
+            member = clusters.get(int(match.group(1)), {}).get(name) if match else None
+            if member is None or member != row["master"] or member not in logic:
+                wrong_cell.append(name)
+                continue
+            ties = {cell for cell, kind in clusters[int(match.group(1))].items() if kind in (tie_high, tie_low)}
+            pins = cells[name][1]
+            taken = [pin for pin in inputs(member) if len(drivers.get(resolve(alias, pins.get(pin, "")), [])) == 1
+                     and drivers[resolve(alias, pins[pin])][0][0] not in ties]
+            driven = [pin for pin in outputs(member) if pins.get(pin) and loads.get(resolve(alias, pins[pin]))]
+            if not taken or not driven:
+                idle.append(name)
+        report("used", not wrong_cell and not idle, f"{len(used)} spares listed as used, {len(wrong_cell)} not spare "
+               f"gates or flip-flops of the listed cell {wrong_cell[:4]}, {len(idle)} still on their ties or driving "
+               f"nothing {idle[:4]}")
 
     # Trace flip-flop clocks to the ungated core clock
     clock_inst, clock_pin = settings["spare_clock_pin"].split("/")
@@ -242,31 +284,49 @@ def main():
         report("chains", not listed, f"{len(listed)} spares listed in {args.chains}")
 
     # Measure reach
+    # Reach is how far a later fix must go for a spare, so a cluster's centre is taken over the spares that are left,
+    # a cluster with no spare gate or flip-flop left does not count, and the spares taken count as placed cells.
     centres = []
     for index, members in placed.items():
+        if all(name in used for name, component in members.items() if component["master"] in logic):
+            continue
         points = []
         for name, component in members.items():
             width, height = masters[component["master"]]["size"]
-            if component["location"]:
+            if component["location"] and name not in used:
                 points.append((component["location"][0] + width / 2, component["location"][1] + height / 2))
         if points:
             centres.append((index, sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
     reach = float(settings["spare_reach"])
-    farthest = (0.0, None, None)
-    counted = 0
+    measured = []
     for name, component in components.items():
         master = masters.get(component["master"])
-        if master is None or SPARE.match(name) or PHYSICAL.match(component["master"]) or not component["location"] \
-                or master["size"][1] > 4.0:
+        if master is None or (SPARE.match(name) and name not in used) or PHYSICAL.match(component["master"]) \
+                or not component["location"] or master["size"][1] > 4.0:
             continue
-        counted += 1
-        x = component["location"][0] + master["size"][0] / 2
-        y = component["location"][1] + master["size"][1] / 2
+        measured.append((name, component["location"][0] + master["size"][0] / 2,
+                         component["location"][1] + master["size"][1] / 2))
+    farthest = (0.0, None, None)
+    for name, x, y in measured:
         nearest = min(((abs(x - cx) + abs(y - cy)), index) for index, cx, cy in centres) if centres else (float("inf"), None)
         if nearest[0] > farthest[0]:
             farthest = (nearest[0], name, nearest[1])
-    report("reach", counted > 0 and farthest[0] <= reach, f"{counted} placed cells, the farthest ({farthest[1]}) "
-           f"{farthest[0]:.1f} um from cluster {farthest[2]}, limit {reach:.1f} um")
+    report("reach", len(measured) > 0 and farthest[0] <= reach, f"{len(measured)} placed cells, the farthest "
+           f"({farthest[1]}) {farthest[0]:.1f} um from cluster {farthest[2]}, limit {reach:.1f} um")
+
+    # Measure reach of each kind the ECO took
+    for kind in sorted({row["master"] for row in used.values()}):
+        width, height = masters[kind]["size"]
+        left = [(component["location"][0] + width / 2, component["location"][1] + height / 2)
+                for name, component in components.items()
+                if SPARE.match(name) and name not in used and component["master"] == kind and component["location"]]
+        worst = (0.0, None)
+        for name, x, y in measured:
+            nearest = min((abs(x - sx) + abs(y - sy) for sx, sy in left), default=float("inf"))
+            if nearest > worst[0]:
+                worst = (nearest, name)
+        print(f"spares: {len(left)} unused {kind} left, the farthest placed cell ({worst[1]}) {worst[0]:.1f} um "
+              f"from one", flush=True)
 
     passed = sum(results)
     print(f"spares: {passed} passed, {len(results) - passed} failed")

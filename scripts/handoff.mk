@@ -8,6 +8,9 @@ HANDOFF_SPEF_SOURCE ?= signoff
 HANDOFF_PARASITICS ?= build/signoff/full/parasitics
 HANDOFF_GRID_DOC ?= doc/grid_report.rst
 HANDOFF_PAD_REFERENCE ?= handoff/pad_list.csv
+# Give HANDOFF_ECO_PLAN the cell table of an ECO's plan, so that the spare list leaves out the spares it took and
+# the consumer check counts the freed cells that it left driving nothing.
+HANDOFF_ECO_PLAN ?=
 HANDOFF_CELL := $(DESIGN_TOP)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func scan_shift bist
@@ -149,7 +152,8 @@ $(HANDOFF_GRID):
 	$(call handoff_note,$(HANDOFF)/grid,$(HANDOFF_GRID_COMMAND))
 
 # Spare cells of the final DEF
-HANDOFF_SPARES_COMMAND = python3 scripts/spare_list.py --def $(HANDOFF_FINAL)/final.def --output $@
+HANDOFF_SPARES_COMMAND = python3 scripts/spare_list.py --def $(HANDOFF_FINAL)/final.def --output $@ \
+	$(if $(HANDOFF_ECO_PLAN),--used $(HANDOFF_ECO_PLAN))
 $(HANDOFF_SPARES):
 	mkdir -p $(@D)
 	$(HANDOFF_SPARES_COMMAND)
@@ -160,7 +164,7 @@ SPARE_LIST_RUN ?=
 .PHONY: spare-list-doc
 spare-list-doc:
 	python3 scripts/spare_list.py --def $(HANDOFF_FINAL)/final.def --output handoff/spare_cells.csv \
-		$(if $(SPARE_LIST_RUN),--run $(SPARE_LIST_RUN))
+		$(if $(SPARE_LIST_RUN),--run $(SPARE_LIST_RUN)) $(if $(HANDOFF_ECO_PLAN),--used $(HANDOFF_ECO_PLAN))
 
 # Build a second time and compare
 HANDOFF_REPEAT := $(HANDOFF)_repeat
@@ -170,7 +174,8 @@ handoff-repeat: handoff
 
 # Read each view as its consumer would
 HANDOFF_CHECK_COMMON = python3 scripts/handoff_check.py --final $(HANDOFF_FINAL) --cell $(HANDOFF_CELL) --tech-lef $(TECH_LEF) \
-	$(foreach lef,$(CELL_LEFS),--lef $(lef)) --jobs $(HANDOFF_JOBS) --committed-pads $(HANDOFF_PAD_REFERENCE)
+	$(foreach lef,$(CELL_LEFS),--lef $(lef)) --jobs $(HANDOFF_JOBS) --committed-pads $(HANDOFF_PAD_REFERENCE) \
+	$(if $(HANDOFF_ECO_PLAN),--freed $(HANDOFF_ECO_PLAN))
 HANDOFF_CHECK = $(HANDOFF_CHECK_COMMON) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) "$(HANDOFF_LIBS_$(corner))")
 handoff-check:
 	$(HANDOFF_CHECK) --folder $(HANDOFF)

@@ -8,7 +8,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, sys.path[0])
-from check_spares import SPARE, read_lef  # noqa: E402
+from check_spares import SPARE, read_lef, read_plan  # noqa: E402
 from scan_chains import read_netlist  # noqa: E402
 
 MODES = ("func", "scan_shift", "bist")
@@ -127,14 +127,25 @@ def check_gds(args, folder, report):
     return failures
 
 
-def spare_open_outputs(netlist, lefs):
+def open_outputs(netlist, lefs, freed):
     masters = read_lef(lefs)
     cells, _ = read_netlist(netlist)
-    count = 0
+    spares = 0
     for name, (master, pins) in cells.items():
         if SPARE.match(name):
-            count += sum(1 for pin in outputs_of(masters, master) if not pins.get(pin))
-    return count
+            spares += sum(1 for pin in outputs_of(masters, master) if not pins.get(pin))
+    count = 0
+    stale = []
+    for name in sorted(freed):
+        if name not in cells:
+            stale.append(f"{name} is missing")
+            continue
+        master, pins = cells[name]
+        found = sum(1 for pin in outputs_of(masters, master) if not pins.get(pin))
+        if not found:
+            stale.append(f"{name} drives a net")
+        count += found
+    return spares, count, stale
 
 
 def outputs_of(masters, master):
@@ -199,9 +210,11 @@ def compare_timing(args, results, report):
             annotation = re.search(r"Found (\d+) unannotated drivers.*?Found (\d+) partially unannotated", results[flat_name][1], re.S)
             if not annotation:
                 failures.append(f"timing: {flat_name} gave no parasitic annotation report")
-            elif int(annotation.group(1)) != args.board_nets + args.open_outputs or int(annotation.group(2)) != 0:
+            elif int(annotation.group(1)) != args.board_nets + args.open_outputs + args.freed_outputs \
+                    or int(annotation.group(2)) != 0:
+                freed = f", the {args.freed_outputs} open outputs of freed cells" if args.freed else ""
                 failures.append(f"timing: {flat_name} has {annotation.group(1)} unannotated and {annotation.group(2)} "
-                                f"partially unannotated drivers, expected the {args.board_nets} board nets and the "
+                                f"partially unannotated drivers, expected the {args.board_nets} board nets{freed} and the "
                                 f"{args.open_outputs} open spare outputs only")
             flat = read_ports(os.path.join(args.checks, f"{flat_name}.txt"))
             model = read_ports(os.path.join(args.checks, f"{model_name}.txt"))
@@ -246,9 +259,10 @@ def compare_timing(args, results, report):
             for port, found in sorted(optimistic.items()):
                 failures.append(f"timing: {mode} at {corner}, the model reads {port} optimistic beyond {TOLERANCE_NS} ns: "
                                 f"{', '.join(found)}")
+            counted = "board nets, open spare outputs and freed cells" if args.freed else "board nets and open spare outputs"
             report += [f"{mode} at {corner}: {timed} port and clock checks, largest difference setup {worst['setup']:+.3f}, "
                        f"hold {worst['hold']:+.3f}; annotation: {annotation.group(1) if annotation else '?'} "
-                       f"unannotated drivers (board nets and open spare outputs)"] + notes
+                       f"unannotated drivers ({counted})"] + notes
     return failures
 
 
@@ -397,6 +411,7 @@ def main():
     parser.add_argument("--modes", default=",".join(MODES), help="modes whose models are timed and read")
     parser.add_argument("--committed-pads", default="handoff/pad_list.csv")
     parser.add_argument("--parts", default="lef,gds,timing,voltage,pads,sdc,netlists", help="checks to run, by name")
+    parser.add_argument("--freed", help="cell table of an ECO plan, whose freed cells that drive nothing have open outputs")
     args = parser.parse_args()
     args.checks = os.path.join(args.folder, "checks")
     args.modes = args.modes.split(",")
@@ -422,10 +437,16 @@ def main():
     args.board_nets = sum(1 for pin in def_pins.values() if pin["use"] == "SIGNAL")
     progress(f"board wrapper with {ports} port groups, {args.board_nets} board nets")
 
-    # Count the open outputs of the spare cells
+    # Count the open outputs of the spare cells and of the cells that an ECO freed
     # They drive no net and so carry no parasitics, like the board nets.
-    args.open_outputs = spare_open_outputs(os.path.join(folder, "netlist", f"{args.cell}.v"), args.lef)
+    freed = read_plan(args.freed, "freed", "drives nothing") if args.freed else {}
+    args.open_outputs, args.freed_outputs, stale = open_outputs(os.path.join(folder, "netlist", f"{args.cell}.v"),
+                                                                args.lef, freed)
     progress(f"{args.open_outputs} open outputs of spare cells")
+    if args.freed:
+        progress(f"{args.freed_outputs} open outputs of the {len(freed)} freed cells that drive nothing in {args.freed}")
+    if stale:
+        failures.append(f"netlists: {len(stale)} freed cells of {args.freed} are not left open: {stale[:3]}")
     jobs = []
     sdc_jobs = []
     netlist_job = None
