@@ -254,6 +254,37 @@ eco-own-checks:
 eco-check-%:
 	$(MAKE) $* $(ECO_CHECK_SETTINGS)
 
+# Hand-off, reports and pictures of release 2.2
+# Each reads the ECO's layout and the parasitics, drop and power of its sign-off run, which must have run first.
+.PHONY: handoff-2.2 grid-report-2.2 pad-list-doc-2.2 spare-list-doc-2.2 power-analysis-2.2 gate-slack-2.2 eco-picture-doc
+ECO_HANDOFF_SETTINGS := HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics HANDOFF_ECO_PLAN=$(ECO)/plan/cells.csv
+handoff-2.2:
+	$(MAKE) handoff-repeat handoff-check handoff-check-cases handoff-record $(ECO_HANDOFF_SETTINGS) HANDOFF_RUN="$(HANDOFF_RUN)"
+
+grid-report-2.2:
+	$(MAKE) grid-report GRID_REPORT_SIGNOFF=$(ECO_SIGNOFF) GRID_REPORT_DEF=$(ECO_FINAL)/final.def \
+		GRID_REPORT_CONFIG=signoff/cdr_seek_2_2.toml GRID_REPORT_RUN="$(GRID_REPORT_RUN)"
+
+pad-list-doc-2.2:
+	$(MAKE) pad-list-doc PAD_LIST_DEF=$(ECO_FINAL)/final.def PAD_LIST_RUN="$(PAD_LIST_RUN)"
+
+spare-list-doc-2.2: spare-list-2-2
+	cp $(ECO_SPARES_DIR)/spare_cells.csv handoff/spare_cells.csv
+
+power-analysis-2.2:
+	$(MAKE) power-analysis POWER_NETLIST=$(ECO_FINAL)/final.v POWER_DEF=$(ECO_FINAL)/final.def POWER_SIGNOFF=$(ECO_SIGNOFF) \
+		POWER_OUTPUT=build/power_analysis_2_2
+
+gate-slack-2.2:
+	$(MAKE) gate-slack GATE_SLACK_NETLIST=$(ECO_FINAL)/final.v GATE_SLACK_DEF=$(ECO_FINAL)/final.def \
+		GATE_SLACK_PARASITICS=$(ECO_SIGNOFF)/parasitics GATE_SLACK_OUTPUT=build/gate_slack_2_2
+
+eco-picture-doc: eco-pictures
+	mkdir -p doc/images
+	cp $(ECO_FINAL)/routed.png doc/images/routed.png
+	cp $(ECO_FINAL)/eco_region.png doc/images/eco_region_2_2.png
+	cp $(ECO_FINAL)/eco_flops.png doc/images/eco_flops_2_2.png
+
 # Compare the rebuilt release 2.1 layout with its release run
 .PHONY: check-release-2-1 signoff-2.1
 check-release-2-1: $(FINAL)/final.def $(FINAL)/final.v
@@ -333,9 +364,10 @@ check-vectors:
 	python3 tests/cases/generate.py --check
 
 # Quick sign-off of release 2.2's RTL, bench and vector files
+# The mutants of the patched RTL are drawn by the whole sign-off, which CI does not run.
 .PHONY: signoff-quick-2-2
 signoff-quick-2-2: eco-src
-	signoff run signoff/cdr_seek_2_2.toml --only lock,design,bench,coverage,mutants --out build/signoff/quick_2_2
+	signoff run signoff/cdr_seek_2_2.toml --only lock,design,bench,coverage --out build/signoff/quick_2_2
 
 ci: check-vectors check-cases bist-rtl $(UNIT_TARGETS) signoff-quick flow equivalence early \
 	eco-src unit-ldpc-2-2 unit-ldpc-2-2-on-2-1 check-vectors-2-2 check-vectors-2-2-cases signoff-quick-2-2

@@ -560,3 +560,132 @@ capture pair, so the plan now says that a blocked start is dropped and its pair 
 seek ends, which run ``lock_rule_pairs`` checks. The equivalence flow may not accept the spare
 flip-flops, which the RTL lacks, as registers, so the plan allows a copy of the netlist without them
 if the report says so.
+
+After release 2.1
+-----------------
+
+Two faults were found in release 2.1's RTL by reading the FFT, the correlator, the SIC loader, the
+LDPC decoder, the MER estimator and the path of their results to the registers against the
+specification and the interface guide. Neither makes a host hang or lose a result word. Release 2.2
+carries the fix of U1 in metal and corrects the documents and a test stand-in for U2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 22 16 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - U1
+     - A station sends a SIC whose first 32 payload bits are all ones. The check pass loads
+       SIC_WORD bit k from lane 0 of word 256 + k, so SIC_WORD reads 0x0000000f, payload bits 0, 8,
+       ..., 248. The specification, the model and the vector files defined the same strided order,
+       so no bench could see it.
+     - moderate
+     - Bits 8m to 8m + 7 load the eight sign bits of word 256 + m (m = 0 to 3), so bit k is payload
+       bit k. The RTL, model, vector files and LDPC unit bench change in ``eco/release_2_2.patch``.
+       The layout change is made in Metal1 to Metal4 and Via1 to Via3 alone on release 2.1's
+       routed layout, with seven spare cells and thirteen freed inverters.
+     - 37 LDPC unit cases with known payloads (``make unit-ldpc-2-2`` and
+       ``unit-ldpc-2-2-on-2-1``), the regenerated top-level vector files, and the fault patch
+       ``eco/faults/u1_old_order.patch`` in sign-off's fault list
+     - On 2.1's RTL all 37 payload cases fail (``payload_first_ones`` reads 0x0000000f), and with
+       the patch all 443 checks pass (run r30). Only SIC_WORD, SECOND_SIC_WORD and INFO_WORD change
+       in the vector files, and the beacon and reset files not at all. With the fault patch the
+       top-level runs workload, seek and ldpc fail.
+   * - U2
+     - A seek ends because a symbol came out of order just after its last SIC load, with the decode
+       of that load waiting. ``stop`` leaves the capture locked, so the lock rule of 2.1 lets the
+       decode start, and LDPC_RESULT, SIC_WORD and the late result word follow it. The guide and
+       2.1's notes said that the decode is dropped. The host bench's capture stand-in cleared its
+       lock on ``stop``, so it agreed with the documents.
+     - minor
+     - The RTL stays (release 2.0's behaviour, within 2.1's lock rule). The guide, the README and
+       2.1's notes say what the chip does, and the stand-in keeps its lock on ``stop``.
+     - The lock rule's host runs with the corrected stand-in, including a self-stop case at 20 and
+       63 iterations, and sign-off's fault ``q1_lock_rule``
+     - With only the stand-in corrected, the old expectation fails (``lock_rule_decode``, 3 of 440).
+       With the new case all 13 host runs pass, and the result word comes 78,953 cycles after the
+       stop at 20 iterations and 248,330 at 63 (run r31). ``q1.patch`` still fails all four lock
+       rule runs.
+
+Two points were noted and not counted as faults. With every equalized value saturated, MER reads 255
+(63.75 dB) with valid set, which a blending host would take for an excellent signal. The guide now
+says so, and it stays a listed weakness until a later base changes the valid rule. The correlator
+section of the specification gave four lanes where the chip is built with two; it now gives two.
+
+Release 2.2 plan
+----------------
+
+The plan for release 2.2 was read by one reviewer with no part in it, given the requirements, the
+plan, the locked limits, sign-off's help and the released files. Five findings came back, all marked
+serious, and the plan was changed for all five. Nothing was run for the review, and 2.1's netlist was
+not read, so E1 and E3 were reasoned from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 7 22 16 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - The rewiring was assumed, not taken from the netlist. If synthesis had folded the shared enable
+       and the lane-0 bit into and-or cells, each moved bit would need a new gate, beyond the spare
+       clusters within reach, and the 28 decode outputs left open would fail the hand-off check.
+     - serious
+     - Trace each data pin's cone in 2.1's final netlist and write the edit list before any layout
+       work, use freed cells before spares, and go metal-only only if it fits.
+     - ``make eco-plan`` and its cell table, and the hand-off consumer check on 2.2's views
+     - Nothing was folded: every bit has its own multiplexer, decode gate and inverter, so no gate is
+       added. The fix takes 134 pin moves, seven spare drivers near the check bits (37 to 199 um
+       away), and thirteen freed inverters, and leaves 28 freed cells driving nothing (run r32).
+       The consumer check counts them with the spares' open outputs.
+   * - E2
+     - The router moves neighbours and clock trunks and routes up to TopMetal1, which carries the
+       supply mesh, and the 1.x ECO stage repairs with filler removal and buffers, so ``frozen``
+       would fail or every mask would change.
+     - serious
+     - Route only the touched nets in a scratch session from 2.1's DEF with every other net held
+       as special wiring and the layers bounded, splice their wiring in, and compare every other
+       net's wiring with the start.
+     - Sign-off's ``frozen`` check, ``check-wiring`` with its planted cases, and ``check-masks``
+     - ``frozen`` passes with the base layers and the six layers above Metal4 kept (12 of 12).
+       47,298 of 47,401 nets, every clock net among them, keep their wiring, and only the 103 listed
+       change. The GDS differs from 2.1's on Metal1 to Metal4 and Via1 to Via3 alone (run r32).
+   * - E3
+     - A path from the sign register through the multiplexer could need a hold cell that no cluster
+       gives, and the enables' and lanes' new loads could break the fanout limit of eight.
+     - serious
+     - Time each new path at the fast corner on 2.1's parasitics with estimated wires before any
+       layout work, and keep a table of cells, slack, fanout, slew and load.
+     - ``make eco-estimate`` on r28's extraction, and sign-off's ``slack`` and ``electrical``
+     - The new paths' fast-corner hold is +0.403 ns or more without wire delay, so no hold cell is
+       needed, and no touched net drives more than eight pins (run r32). Sign-off's slack and
+       electrical checks pass on the routed ECO, with setup +0.749 ns and hold +0.083 ns as on 2.1.
+   * - E4
+     - Long new wires could break the antenna rule where only a higher metal joins the driver, which
+       the kit's deck passes, and repair would add diodes in the base.
+     - serious
+     - No antenna repair, the clusters' diodes only for spare inputs, and a stricter antenna check of
+       the ECO's GDS.
+     - ``check-antenna-strict`` with its planted cases, and sign-off's ``antenna`` check
+     - No diode is used. The strict deck shows no marker on the ECO's GDS, as on 2.1's (run r32),
+       and sign-off's antenna check passes (run r33).
+   * - E5
+     - Taking the vector files out of the lock and changing them in place would leave 2.2 signed off
+       against unlocked expectations and make 2.1's frozen bench expect the new order.
+     - moderate to serious
+     - The test changes go in the patch with the RTL change, the files at the locked paths stay
+       2.1's, and the regenerated files are compared with the locked ones field by field.
+     - Sign-off's ``lock`` check, ``check-vectors-2-2`` with its planted cases, and the rebuilt 2.1
+       compared with r28 before the ECO starts
+     - The lock is unchanged but for the die bound. The field comparison passes and fails on its
+       three planted cases (run r30). ``check-release-2-1`` found 2.1's rebuilt DEF and netlist
+       equal to r28's.

@@ -1,21 +1,42 @@
-Release 1.1 ECO
+Release 2.2 ECO
 ===============
 
-This document describes how release 1.1 is built from its own commit, 56c2b7f. From release 2.0 on,
-the 1.1 patch is part of ``rtl/``, ``tb/``, ``tests/`` and ``design.json``, and the ECO's files and
-make targets named below exist only in that commit and the ones before it.
+Release 2.2 is release 2.1's routed layout with SIC_WORD's load order fixed in metal and via layers
+alone (finding U1 of the design review). Every cell, its place and orientation, and every filler cell
+stay those of release 2.1, so 2.1's base masks are reused. The fix moves pins onto freed cells and
+seven spare cells and routes the touched nets again on Metal1 to Metal4. The masks that change are
+Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Via4, Metal5, TopVia1, TopMetal1, TopVia2,
+TopMetal2 and every base layer stay, fill included.
 
-Release 1.1 is release 1.0's routed layout with a functional patch that fixes P1 and P2 of the design
-review. Release 1.0 stays as it was signed off: ``rtl/``, ``tb/``, ``tests/``, the flow scripts and
-``signoff/cdr_seek.toml`` are those of commit ea9c6ea, and ``make signoff-1.0`` still signs it off.
-The RTL and bench change of release 1.1 is ``eco/release_1_1.patch``, which make applies to a copy.
+Release 2.1 stays as it was signed off. ``rtl/``, ``model/``, ``tb/``, ``tests/``, the flow scripts
+and ``signoff/cdr_seek.toml`` still build it, and ``make signoff-2.1`` still signs it off. The RTL,
+model, vector files and LDPC unit bench of release 2.2 are ``eco/release_2_2.patch``, which make
+applies to a copy in ``build/eco/src``. The bench code stays at its locked paths and reads the copy's
+vector files through ``+cases``.
 
-Building release 1.1
+The fix
+-------
+
+SIC_WORD bit k is payload bit k, which is SIC bit 2,048 + k and lane k mod 8 of LLR word 256 + k / 8.
+The check pass loads bits 8m to 8m + 7 with the eight sign bits of check word m, for m = 0 to 3.
+In release 2.1's netlist each bit has a load multiplexer with its own decode gate and inverter, and
+all 32 take check bit 0 through an inverter tree. The ECO keeps every multiplexer and moves its pins:
+
+* The data pin of bit k moves to check bit k mod 8. Lanes 1 to 7 each get a new net of 0.9 to 1.2 mm
+  from the check bits to the SIC_WORD bits, driven by a spare inv_2 with a freed inverter as receiver,
+  or by a spare buf_4. Lane 0 keeps release 2.1's tree.
+* The enable pins of the eight bits of word m move to the decode gate and inverter of release 2.1's
+  bit m, which decode check word m. Two freed inverters for each word keep every enable net at eight
+  loads or fewer.
+* The decode gates and inverters of bits 4 to 31 are freed. Those that end up driving nothing have
+  their outputs unconnected and stay in place with their inputs connected.
+
+Building release 2.2
 --------------------
 
-``make signoff`` builds release 1.0 to its GDS, checks that its final netlist and DEF have the SHA-256
-of the release run (``eco/release_1_0.sha256``), and then runs these stages. Each stage reruns when the
-content of its inputs changes, and its results lie in ``build/eco``.
+``make signoff`` builds release 2.1 to its GDS, checks that its final DEF and netlist have the
+SHA-256 of release run r28 (``eco/release_2_1.sha256``), and then runs these stages. Each stage reruns
+when the content of its inputs changes, and its results lie in ``build/eco``.
 
 .. list-table::
    :header-rows: 1
@@ -25,64 +46,81 @@ content of its inputs changes, and its results lie in ``build/eco``.
      - What it does
    * - patched copy
      - ``src/``, ``design.json``
-     - copies ``rtl/``, ``tb/``, ``tests/`` and ``design.json``, applies the patch, and writes the
-       design description that sign-off reads for release 1.1
+     - copies ``rtl/``, ``model/``, ``tests/`` and ``design.json``, applies the patch, and writes the
+       design description that sign-off reads for release 2.2
    * - synthesis
      - ``synth/netlist.v``
-     - synthesizes the patched RTL with release 1.0's script and settings
-   * - cones
-     - ``cones/edits.tcl``, ``cones/summary.json``
-     - compares release 1.0's synthesis netlist with the new one endpoint by endpoint and lists the
-       edits that carry each changed cone into the released netlist
-   * - patch
-     - ``patch/patch.odb``
-     - applies the edits to ``build/flow/final/final.odb``, places the new cells in free sites with
-       every released cell locked, and routes the touched nets incrementally
-   * - timing
-     - ``timing/timing.odb``
-     - release 1.0's timing ECO on the patched database: extraction, repair where a scene or a pin
-       fails, incremental route and fill
+     - synthesizes the patched RTL with release 2.1's settings, with SIC_WORD kept from clock
+       gating as in the layout, for sign-off's ``equiv``
+   * - plan
+     - ``plan/edits.txt``, ``plan/cells.csv``
+     - traces each SIC_WORD bit's multiplexer in release 2.1's final netlist and writes the pin moves,
+       the spare and freed cells taken, and the nets to route, cut or remove
+   * - edit
+     - ``edit/edit.odb``
+     - applies the moves to release 2.1's final database and removes the wiring of the nets to route
+   * - cut
+     - ``trim/trimmed.def``
+     - keeps the wiring of a net that only loses pins where it reaches above Metal4, less the branch
+       to each lost pin, so that the masks above stay; every other touched net is routed whole
+   * - route
+     - ``route/scratch.def``
+     - a scratch session of the router reads the cut DEF, holds every other net as special wiring of
+       the same shapes and routes the touched nets on Metal1 to Metal4
    * - final
      - ``final/final.def``, ``final/final.gds``
-     - the GDS with seal ring, kit fill and core fill, by release 1.0's scripts
+     - splices the new wiring into the cut DEF, and streams and finishes the GDS with release 2.1's
+       scripts
 
-Sign-off reads ``signoff/cdr_seek_eco.toml``. It takes the same locked limits as release 1.0, its
-bench is the patched one, ``equiv`` compares the ECO's netlist with the patched RTL synthesized afresh,
-and ``rtl`` compares it with the patched RTL. Its ``[frozen]`` table compares the layout with release
-1.0's final DEF and keeps pins, pin order, outline and clock tree. Its goals bound the patch's size.
-They were derived from the first cone report and set before the first full sign-off run of the ECO.
-A partial run of the ``frozen`` check on that first build had already counted the cells and nets, so
-the bounds were not set blind to them.
+No placement, buffering, filler change or antenna repair runs. Nets of release 2.1 whose held wiring
+blocked a touched net's pin in a run are released to the router and listed in
+``eco/released_nets.txt``. ``make eco-estimate`` times the edits on a release 2.1 sign-off run's
+extraction before any layout work, with the touched nets' wires estimated from their pins.
 
-Finding the changed cones
--------------------------
+Sign-off
+--------
 
-No tool computes a functional patch, so ``scripts/eco_cones.py`` derives it from the two synthesis
-netlists. Registers, memories, pads and clock gates bound the cones, and their input pins are the
-endpoints. Register names are the RTL's in both netlists, because synthesis keeps them.
+Sign-off reads ``signoff/cdr_seek_2_2.toml``. It takes the same locked limits as release 2.1. Its bench
+is the locked code with the copy's vector files, ``equiv`` compares the ECO's netlist with the patched
+RTL synthesized afresh, and ``rtl`` compares it with the patched RTL. Its ``[frozen]`` table starts from
+release 2.1's final DEF and keeps ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``
+and ``outline``. Sign-off holds the layers that ``layers`` names unchanged, so the table names the six
+above Metal4. Its goals allow no cell to be added, removed, sized or moved and at most 103 nets to be
+rerouted, the edit list's count.
 
-1. Every endpoint's cone is simulated in both netlists on 16,384 random patterns of its leaves, a
-   quarter of them leaning towards 1 or 0, so that wide decodes are also hit. Endpoints whose values
-   differ have changed.
-2. Synthesis of the whole chip maps unchanged logic differently in places, so an endpoint whose values
-   agree but whose structure differs goes to the Z3 solver, which proves the two cones equal or finds
-   a difference. Its effort is bounded in steps, not in seconds, so the answers repeat on any machine.
-3. An endpoint that the solver can't settle within the bound is kept as released. These are wide
-   multiplier products, whose values agreed on every pattern. This step proves nothing about them: the
-   equivalence checks of the final netlist with the patched RTL (sign-off's ``equiv`` and ``rtl``, and
-   ``make equivalence`` among the own checks) must.
-4. The new cones are copied as new cells (``eco11_g*``) and nets (``eco11_n*``), their leaves are joined
-   to the released nets of the same register, memory or pad pins, the changed endpoints are moved onto
-   them, and released gates that then drive nothing are removed.
+The own checks of release 2.2 read its final netlist and DEF:
 
-The patch adds no flip-flop, so the scan chains and the clock tree stay as released. A patch that adds
-or removes a register stops the cone stage with an error, since a new flip-flop needs its scan stitch
-and clock connection by hand.
+.. list-table::
+   :header-rows: 1
 
-Results
--------
+   * - Target
+     - What it checks
+   * - ``check-wiring``, ``check-wiring-cases``
+     - every net outside the changed list, the clock and supply nets included, has release 2.1's
+       wiring and connections, and every cell and pin its place
+   * - ``check-masks``, ``check-masks-cases``
+     - the GDS differs from release 2.1's only on Metal1 to Metal4 and Via1 to Via3
+   * - ``check-antenna-strict``, ``check-antenna-strict-cases``
+     - the kit's antenna deck, made stricter at run time so that a driver joined only by a higher
+       metal does not count, shows no ratio over the kit's limit
+   * - ``check-spares-2-2``, ``check-spares-2-2-cases``
+     - the spare cell check with the spares that the ECO took listed, and the rest held to its rules
+   * - ``check-scan``, ``check-reset-x``, ``bist-gate``
+     - scan shift through the six chains, four-state reset, and gate-level BIST of each memory
+   * - ``check-current``, ``check-ir``
+     - current density and IR drop at 1.25 times the power of the sign-off run
+   * - ``check-utilization``, ``check-clock-tree``
+     - utilization and the clock trees
+   * - ``check-pad-list``, ``check-pad-list-2-1``
+     - the pad list against release 1.1's columns and against release 2.1's whole list
 
-The figures of the patch, the layout and sign-off are in the run records of release 1.1 (see
-``runs/README.rst``). The picture marks the cells that the ECO added in red.
+The equivalence checker's two-step proof, which the own checks of release 2.1 run, needs the synthesis
+that made the layout. The ECO's netlist no longer matches it, and the checker left both a two-step and
+a one-step job on release 2.2 undecided, so release 2.2's equivalence rests on sign-off's ``equiv``
+and ``rtl`` checks.
 
-.. image:: images/eco_cells_1_1.png
+Release 1.1
+-----------
+
+Release 1.1 was release 1.0's routed layout with a functional patch that added cells. It is built
+from its own commit, 56c2b7f, whose ``doc/eco.rst`` describes its stages.

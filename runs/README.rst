@@ -320,3 +320,37 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean with the extra rules
      - 835,147 (56.76%)
      - :doc:`r29_record_signoff_2_1`
+   * - r30
+     - working tree of 9751f2c
+     - release 2.2's patch: LDPC unit cases with known payloads on 2.1's and the patched RTL, the
+       vector files compared field by field, the fault patch in the top-level bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r30_sic_word_order_2_2`
+   * - r31
+     - working tree of 9cef71d
+     - the host bench's capture stand-in corrected, the self-stop case at 20 and 63 iterations, and
+       ``q1.patch`` against the corrected runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r31_self_stop_decode_2_2`
+   * - r32
+     - working tree of 33d15ec
+     - release 2.2's edit list on 2.1's rebuilt layout, its timing estimate on r28's extraction, the
+       routed ECO, and sign-off's frozen, slack and electrical checks with the wiring, mask and strict
+       antenna checks
+     - +0.749 (func and bist, slow)
+     - 0.00
+     - +0.083 (fast)
+     - none
+     - no violation on a signal net in the router's report
+     - 835,147 (56.76%)
+     - :doc:`r32_eco_plan_2_2`

@@ -340,5 +340,10 @@ The GDS differs from release 2.1's only on Metal1 to Metal4 and Via1 to Via3, dr
 Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are unchanged. The
 strict antenna deck found no marker, as on release 2.1's GDS (13 minutes for that one).
 
+The cut checks itself: a net whose cut leaves an open end, or wiring on the lost pin, is routed again
+whole instead. In a copy of ``scripts/trim_def.py`` that dropped only the via on ``_013836_``'s lost
+pin, the check found "1 open ends after the cut, such as ((797280, 1517880), 'Metal2')" and sent
+the net to the router.
+
 Not checked here: the estimate leaves out the wires' resistance and uses bounding boxes, so its
 setup figures are optimistic. Sign-off's slack on the routed ECO stands in for them.

@@ -17,6 +17,24 @@ cdr_seek,setup_slack_ns,0.749362
 cdr_seek,synth_cells,39913
 cdr_seek,timed_endpoints,64876
 cdr_seek,wire_length_um,2.40798e+06
+cdr_seek-2.2,beacon_search_lane_cycles,266300
+cdr_seek-2.2,bench_beacon_search_cycles,133150
+cdr_seek-2.2,bench_correlator_lanes,2
+cdr_seek-2.2,bench_peak_end_ns,6.64516e+06
+cdr_seek-2.2,bench_peak_start_ns,6.43022e+06
+cdr_seek-2.2,cell_area_um2,835147
+cdr_seek-2.2,core_area_um2,3.58697e+06
+cdr_seek-2.2,die_area_um2,6.8858e+06
+cdr_seek-2.2,excepted_endpoints,1680
+cdr_seek-2.2,exceptions,25
+cdr_seek-2.2,hold_slack_ns,0.083155
+cdr_seek-2.2,max_delays_ns,9.574
+cdr_seek-2.2,period_ns,9.574
+cdr_seek-2.2,power_mw,37.9582
+cdr_seek-2.2,setup_slack_ns,0.748691
+cdr_seek-2.2,synth_cells,39971
+cdr_seek-2.2,timed_endpoints,64876
+cdr_seek-2.2,wire_length_um,2.41742e+06
 cdr_seek-eco,beacon_search_lane_cycles,266300
 cdr_seek-eco,bench_beacon_search_cycles,133150
 cdr_seek-eco,bench_correlator_lanes,2

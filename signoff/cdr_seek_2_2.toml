@@ -94,7 +94,7 @@ reason = "scan flip-flops are swapped in after the floorplan and the six chains 
 
 # activity of the peak workload
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
@@ -253,7 +253,7 @@ fails = "bench:run/test=spi,seed=4,cases=cases"
 
 [[fault]]
 build = "make eco-src"
-patch = "tests/review/m2.patch"
+patch = "tests/review/m2_2_2.patch"
 fails = "crossings:reset/rst_n"
 
 # release 1.1 fixes, each removed in a copy

@@ -19,6 +19,7 @@ spare cell clusters.
 
 | Release | Commit | Sign-off | What it is |
 |---|---|---|---|
+| 2.2 | this commit | built, and passed sign-off's checks in parts (runs r32, r33); its release and recording runs are not yet recorded | release 2.1's routed layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3 alone (U1), with seven spare cells; documents and a test stand-in corrected for U2 |
 | 2.1 | e526d16 (runs r28, r29) | **SIGNOFF PASS** on the release bars, run r28, with the locked files compared and every own check passing; recording run r29 also SIGNOFF PASS, with the extra DRC rules | release 2.0 with the sequencer's lock rule (Q1) and 67 spare cell clusters, on an outline set again at its RTL freeze |
 | 2.0 | 52690b0 (runs r24, r25) | **SIGNOFF PASS** on the release bars, run r25, every own check passing; recording run r24 also SIGNOFF PASS | register clock gating and `scan_out` held low outside scan mode, on an outline set again at its RTL freeze |
 | 1.1 | 56c2b7f | **SIGNOFF PASS** on the release bars, run r17; recording run r16 also SIGNOFF PASS | release 1.0's routed layout with a functional ECO that fixes P1 and P2 |
@@ -65,6 +66,12 @@ bafd92b, which e526d16 leaves unchanged there); the gate-level BIST runs without
 ATPG patterns exist; a seek that ends by itself while the decode of its last SIC load waits still runs that decode, so LDPC_RESULT
 and SIC_WORD hold it and the result word comes up to one decode at the configured iterations later, 78,953 cycles at 20 and 248,330
 at 63 in run r31 (interface guide, "Loss of lock").
+
+Release 2.2 is release 2.1's layout with the patch `eco/release_2_2.patch`, built and signed off by
+`make signoff` with `signoff/cdr_seek_2_2.toml` (`doc/eco.rst`). Release 2.1 is still built by the
+files at its own paths and signed off by `make signoff-2.1`. The lock moved on with release 2.2 (the
+die bound is now 2.1's), so releases before 2.2 are rebuilt from their own commits without the
+current lock beside the clone, and their `lock` check then has no lock to compare.
 
 Release 2.0 is rebuilt from its own commit: check out 52690b0 and run
 `make signoff SIGNOFF_FLAGS=--release`. Releases 1.0 and 1.1 are rebuilt the same way from ea9c6ea
