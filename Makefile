@@ -230,7 +230,7 @@ SIGNOFF_FLAGS ?=
 # Sign off release 2.2
 # Release 2.1 is rebuilt and compared with its release run, then the ECO is built on it, sign-off judges the ECO's
 # layout, and the own checks run on its final netlist and DEF, even when sign-off fails.
-signoff: check-release-2-1 $(FINAL)/final.gds eco-final eco-gds $(ECO_SYNTH)
+signoff: check-release-2-1 $(FINAL)/final.gds eco-src eco-final eco-gds $(ECO_SYNTH)
 	mkdir -p build/signoff
 	signoff run signoff/cdr_seek_2_2.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF); echo $$? > $(ECO_SIGNOFF_STATUS)
 	$(MAKE) -k eco-own-checks; echo $$? >> $(ECO_SIGNOFF_STATUS)

@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Version 2.2
+-----------
+
+Version 2.2 of the CDR seek chip is release 2.1's routed layout with SIC_WORD's load order fixed in metal and via layers alone (finding U1 of the design review). Every cell, its place
+and orientation, and every filler cell are those of release 2.1, so 2.1's base masks are reused. Its
+sign-off configuration is ``signoff/cdr_seek_2_2.toml``, and ``doc/eco.rst`` describes how it is
+built. Figures below come from the partial sign-off runs r33 and the edit list of run r32 unless
+another run is named.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Release 2.1
+     - Release 2.2
+   * - SIC_WORD after a decode
+     - payload bits 0, 8, ..., 248 (0x0000000f for a SIC whose first 32 payload bits are ones)
+     - payload bits 0 to 31 in transmission order, bit k being SIC bit 2,048 + k, as the interface
+       guide states
+   * - cells
+     - 48,199 instances, 67 spare clusters of 1,608 cells
+     - the same instances in the same places; seven spare cells and thirteen freed inverters now
+       carry SIC_WORD's data and enables, 28 freed cells drive nothing, and 1,601 spares are left
+       (``handoff/spare_cells.csv``)
+   * - signal nets
+     - 47,338
+     - 47,317; 103 change (61 routed, 20 of them new, one cut and 41 removed), and every other net,
+       each clock net among them, keeps 2.1's wiring
+   * - signal wire
+     - 2,407,978 um
+     - 2,417,419 um, the seven new lanes of 0.9 to 1.2 mm each
+   * - power in the peak workload's window, slow corner
+     - 37.94 mW (run r28)
+     - 37.96 mW, limit 45.0 mW
+   * - setup and hold, worst of every mode and corner
+     - +0.749 ns and +0.083 ns (run r28)
+     - +0.749 ns and +0.083 ns
+
+Masks
+~~~~~
+
+Seven masks change: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, with their fill. Every other
+mask of release 2.1 is reused: all front-end and contact layers, Via4, Metal5, TopVia1, TopMetal1,
+TopVia2 and TopMetal2. ``make check-masks`` compared the GDS of both releases layer by layer and
+found differences on those seven alone.
+
+For the host
+~~~~~~~~~~~~
+
+Registers, pins, pads, their order and positions are those of release 2.1. Only SIC_WORD's bits
+move. A host that read station fields from SIC_WORD of an earlier release got every eighth payload
+bit and must now read the first 32 payload bits in order. INFO_WORD of the top-level vector files
+follows.
+
+A seek that ends by itself (a symbol out of order) while the decode of its last SIC load waits
+still runs that decode, in release 2.1 as in 2.2: LDPC_RESULT and SIC_WORD then hold it, and the
+result word follows it, up to one decode at the configured iterations after the stop (78,953 cycles
+at 20 iterations and 248,330 at 63, run r31). Release 2.1's notes first said the opposite (finding
+U2); the interface guide's "Loss of lock" is corrected.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The equivalence checker's own proof of release 2.1 does not carry over to the ECO's netlist, which
+  no longer matches the synthesis that made it. Both a two-step and a one-step job ended undecided,
+  so release 2.2's equivalence rests on sign-off's ``equiv`` and ``rtl`` checks.
+* With every equalized value saturated, MER reads 255 (63.75 dB) with valid set.
+* Cluster 40 has no inverter or buffer left, and the reach from an unused buffer or inverter grows
+  to about 276 um on the east side. No metal-only fix flow other than this ECO's scripts exists.
+* The weaknesses of release 2.1 listed below still hold, the SRAM power counted by accesses among
+  them.
+
 Version 2.1
 -----------
 

@@ -321,8 +321,9 @@ Metal4. One net of release 2.1, ``_022551_``, had to be released to the router t
 held wire blocked the access to a touched net's pin (a short in the first run), so it is listed in
 ``eco/released_nets.txt``. The router ended with no violation on any signal net. The one it
 reports, a TopMetal2 short between VDD and the pad ``u_pad_s_vdd0``, is in release 2.1's own route
-report too. Of the 103 nets that change, 62 are routed again whole, one (``_013836_``, with Metal5
-wiring) keeps its wiring less the branch to its lost pin, and 40 are removed.
+report too. Of the 103 nets that change, 61 are routed (20 of them new, and the released one), one
+(``_013836_``, with Metal5 wiring) keeps its wiring less the branch to its lost pin, and 41 are
+removed.
 
 ::
 

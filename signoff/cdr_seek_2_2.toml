@@ -18,7 +18,7 @@ layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 2.2 fixes SIC_WORD's load order by rewiring release 2.1's routed layout with freed cells and seven spare cells, so every cell, place and fill cell stays, and only the touched nets change, on Metal1 to Metal4"
 
 # size of the ECO, from its edit list
-# The edits touch 103 nets: 62 are routed again whole, one keeps its wiring less a branch and 40 are removed.
+# The edits touch 103 nets: 61 are routed, 20 of them new, one keeps its wiring less a branch and 41 are removed.
 [[goal]]
 figure = "cells_added"
 max = 0
