@@ -258,7 +258,7 @@ eco-check-%:
 # Hand-off, reports and pictures of release 2.2
 # Each reads the ECO's layout and the parasitics, drop and power of its sign-off run, which must have run first.
 .PHONY: handoff-2.2 grid-report-2.2 pad-list-doc-2.2 spare-list-doc-2.2 power-analysis-2.2 gate-slack-2.2 eco-picture-doc
-ECO_HANDOFF_SETTINGS := HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics HANDOFF_ECO_PLAN=$(ECO)/plan/cells.csv
+ECO_HANDOFF_SETTINGS = HANDOFF_FINAL=$(ECO_FINAL) HANDOFF_PARASITICS=$(ECO_SIGNOFF)/parasitics HANDOFF_ECO_PLAN=$(ECO)/plan/cells.csv
 handoff-2.2:
 	$(MAKE) handoff-repeat handoff-check handoff-check-cases handoff-record $(ECO_HANDOFF_SETTINGS) HANDOFF_RUN="$(HANDOFF_RUN)"
 

@@ -72,7 +72,9 @@ when the content of its inputs changes, and its results lie in ``build/eco``.
      - splices the new wiring into the cut DEF, and streams and finishes the GDS with release 2.1's
        scripts
 
-No placement, buffering, filler change or antenna repair runs. Nets of release 2.1 whose held wiring
+No placement, buffering, filler change or antenna repair runs. The router gets no rule of its own
+for the layer at which a gate-side run joins; the strict antenna deck on the final GDS is what shows
+that no run breaks the kit's ratio, and the clusters' diodes stay unused. Nets of release 2.1 whose held wiring
 blocked a touched net's pin in a run are released to the router and listed in
 ``eco/released_nets.txt``. ``make eco-estimate`` times the edits on a release 2.1 sign-off run's
 extraction before any layout work, with the touched nets' wires estimated from their pins.

@@ -434,8 +434,18 @@ tied to the cluster's tie cells, low except the flip-flops' RESET_B, which is ti
 outputs are open. The spare flip-flops are clocked by the core clock tree and lie in no scan chain,
 so a scan pattern never loads them and they draw clock power (about 1.1 mW with their share of the
 tree in run r27). To use a spare, cut the tie connection of each input that the fix needs, wire the
-input to its signal and the output to its loads, and add a diode of the same cluster to a long fix
-net. Keep the flip-flop's scan enable and scan input tied.
+input to its signal and the output to its loads, and keep the flip-flop's scan enable and scan input
+tied. A cluster's diodes serve only that cluster's spare inputs. A long fix net needs its gate-side
+runs to climb to their joining layer near the gate, and its GDS checked with the strict antenna deck
+(``make check-antenna-strict``), because the kit's deck counts a driver that only a higher metal
+joins.
+
+Release 2.2 took seven spares for its fix: ``spare_49_buf_4_21``, ``spare_49_inv_2_8`` and
+``spare_49_inv_2_9`` of cluster 49, ``spare_40_buf_4_21``, ``spare_40_inv_2_8`` and
+``spare_40_inv_2_9`` of cluster 40, and ``spare_48_inv_2_9`` of cluster 48. ``handoff/spare_cells.csv``
+lists the 1,601 that are left. Cluster 40 has no inverter or buffer left. The fix also freed 52 cells
+of release 2.1's SIC_WORD decode; 28 of them drive nothing, with their outputs unconnected and their
+inputs still driven, and 24 drive only those. They are not spares and are not listed.
 
 Memory self-test
 ----------------

@@ -354,3 +354,25 @@ reach the stage that gives the figure.
      - no violation on a signal net in the router's report
      - 835,147 (56.76%)
      - :doc:`r32_eco_plan_2_2`
+   * - r33
+     - working tree between 33d15ec and 500dab7
+     - three partial sign-off runs of release 2.2 (every check but record in one of them, with
+       ``--record`` for the figures), the own checks on the same layout
+     - +0.749 (func and bist, slow)
+     - 0.00
+     - +0.083 (fast)
+     - none
+     - kit DRC clean with the extra rules and density rules; LVS 26 of 26
+     - 835,147 (56.76%)
+     - :doc:`r33_partial_signoff_2_2`
+   * - r34
+     - 500dab7, clean clone, locked files beside it
+     - release 2.2: release 2.1 rebuilt and checked against r28, the ECO, full sign-off with
+       ``--release``, every own check
+     - +0.749 (func and bist, slow)
+     - 0.00
+     - +0.083 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean (main deck and density)
+     - 835,147 (56.76%)
+     - :doc:`r34_release_signoff_2_2`
