@@ -6,16 +6,16 @@ standard cells and nine SRAMs runs at 104.448 MHz (9.574 ns) from the ``clk`` pi
 its results over SPI. These notes are for the teams that take the chip on: package and board, test,
 and the next design team.
 
-Every figure below names the run that gave it. The views described here are those of release 2.1's
-layout from the release run r28 (commit e526d16, the release commit), built with ``make
-handoff-repeat handoff-check handoff-check-cases`` from that run's final layout and sign-off
-parasitics, and listed in ``handoff/manifest.txt``. The consumer check of those views ran with the
-scripts of a later commit, which count the open outputs of the spare cells among the drivers
-without parasitics. Release 2.1 has a larger die than 2.0 (2,624.08 um against 2,612.56 um), so pad
-and bond pad positions differ, while the count, sides, order, names, cells and supplies of the pads
-are those of release 1.1 (``doc/pad_list.rst``). Where a section below names a run of release 1.x
-or 2.0 (r10 to r25), its figure is that release's and was not taken again for 2.1. Releases 1.0,
-1.1 and 2.0 are built from their own commits, ea9c6ea, 56c2b7f and 52690b0.
+Every figure below names the run that gave it. The views described here are those of release 2.2's
+layout from the release run r34 (commit 500dab7, the release commit), built with ``make handoff-2.2``
+(``handoff-repeat``, ``handoff-check``, ``handoff-check-cases`` and ``handoff-record`` on the ECO's
+final layout and that run's sign-off parasitics) and listed in ``handoff/manifest.txt``. Release 2.2
+is release 2.1's layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3
+(``doc/eco.rst``), so its die, pads, pins and cells are release 2.1's, and its pad list equals 2.1's
+row for row. The count, sides, order, names, cells and supplies of the pads are those of release 1.1
+(``doc/pad_list.rst``). Where a section below names a run of release 1.x, 2.0 or 2.1 (r10 to r29),
+its figure is that release's and was not taken again for 2.2. Releases 1.0, 1.1, 2.0 and 2.1 are
+built from their own commits, ea9c6ea, 56c2b7f, 52690b0 and e526d16.
 
 Views
 -----
@@ -73,10 +73,11 @@ that you can rebuild the views and compare.
      - ``scripts/handoff_manifest.py``
 
 Netlists leave out the cells that carry no signal: bond pads, pad corners, pad fillers and row
-fill. Both netlists hold the same 48,199 instances in release 2.1 (r28), 1,608 of them spare
-cells. The board nets, which run from a port to its pad through the bond pad's own metal, have no
-routed wire and so no entry in the SPEF, and the 1,072 open outputs of the spare cells drive no net
-at all.
+fill. Both netlists hold the same 48,199 instances in release 2.2 (r34), 1,608 of them spare
+cells, seven of which carry the fix. The board nets, which run from a port to its pad through the
+bond pad's own metal, have no routed wire and so no entry in the SPEF, and the 1,065 open outputs of
+the unused spare cells and the 28 of the freed cells that drive nothing drive no net at all. The
+consumer check counts all 1,132 among the drivers without parasitics (r34).
 
 Building and checking the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,18 +545,18 @@ Power and grid
      - Value
      - Run
    * - power in the peak workload's window, ``func`` at the slow corner
-     - 37.94 mW (internal 30.03, switching 7.84, leakage 0.07); SRAMs 13.14 mW, clock 6.63 mW,
+     - 37.96 mW (internal 30.03, switching 7.86, leakage 0.07); SRAMs 13.14 mW, clock 6.64 mW,
        pads 0.01 mW
-     - r28
+     - r34
    * - the same at 1.25 times, the grid's design point
-     - 47.42 mW
-     - r28
+     - 47.45 mW
+     - r34
    * - static drop at 1.25 times, against 2% of 1.08 V
-     - VDD 3.29 mV (0.305%), VSS 2.51 mV (0.232%)
-     - r28
+     - 0.305% on the worst net (``doc/grid_report.rst``)
+     - r34
    * - worst supply current density at 1.25 times
-     - 28.4% of 70% of the LEF limit (VDD, a Metal1 rail); worst via 51.0% read per um2 of cut
-     - r28
+     - 28.5% of 70% of the LEF limit (VDD, a Metal1 grid wire); worst via 51.0% read per um2 of cut
+     - r34
 
 The core takes its supply through six VDD and six VSS pads, two of each on the north and south
 edges and one of each on the east and west. IOVDD and IOVSS have two pads each. The grid report
@@ -612,8 +613,9 @@ Known limits and open items
      - Run
    * - the kit's extra DRC rules
      - not run by a release run, which leaves them out at over 10,000 cells; they passed in the
-       recording runs r13 (release 1.0), r16 (release 1.1), r24 (release 2.0) and r29 (release 2.1)
-     - r13, r16, r24, r29
+       recording runs r13 (release 1.0), r16 (release 1.1), r24 (release 2.0), r29 (release 2.1) and
+       on release 2.2's layout in the partial runs r33
+     - r13, r16, r24, r29, r33
    * - timing models of release 1.0 read optimistic on the three ``-ignore_clock_latency`` bounds
      - up to 2.01 ns on ``spi_cs_n`` at the slow corner; corrected in 1.1 (r15)
      - r10, r12, r15
@@ -627,15 +629,15 @@ Known limits and open items
      - not produced
      - none
    * - a flow for metal-only fixes with the spare cells
-     - none yet; the spares are placed, tied and listed
-     - none
+     - release 2.2's ECO scripts (``doc/eco.rst``) serve its own fix; no general flow exists
+     - r32, r34
    * - power with the SRAM clock pins counted by accesses
-     - 46.02 mW, over the 45.0 mW goal, which sign-off's 37.94 mW meets
-     - r28
+     - 46.04 mW, over the 45.0 mW goal, which sign-off's 37.96 mW meets
+     - r34
 
-For release 2.1, sign-off passed every check on its release bars in r28
-(``runs/r28_release_signoff_2_1.rst``), with worst setup slack +0.749 ns and worst hold slack
-+0.083 ns. For release 1.1, sign-off passed every check in r16 (``runs/r16_eco_record_signoff.rst``) and on its
+For release 2.2, sign-off passed every check on its release bars in r34
+(``runs/r34_release_signoff_2_2.rst``), with worst setup slack +0.749 ns and worst hold slack
++0.083 ns, as for release 2.1 in r28. For release 1.1, sign-off passed every check in r16 (``runs/r16_eco_record_signoff.rst``) and on its
 release bars in r17 (``runs/r17_release_signoff_1_1.rst``). Worst setup slack is +0.557 ns (the
 ``bist_fail`` output) and worst hold slack +0.048 ns. For release 1.0, r12 passed every check on its
 release bars, with worst setup slack +0.827 ns and worst hold slack +0.049 ns. The metal density of the core, open after r11, closed with the core fill: no window of
