@@ -595,7 +595,9 @@ carries the fix of U1 in metal and corrects the documents and a test stand-in fo
      - On 2.1's RTL all 37 payload cases fail (``payload_first_ones`` reads 0x0000000f), and with
        the patch all 443 checks pass (run r30). Only SIC_WORD, SECOND_SIC_WORD and INFO_WORD change
        in the vector files, and the beacon and reset files not at all. With the fault patch the
-       top-level runs workload, seek and ldpc fail.
+       top-level runs workload, seek and ldpc fail, and sign-off's faults check caught it in run
+       r34. On the final netlists the 37 cases pass on 2.2's and fail on 2.1's
+       (``make check-sic-netlist``, r34's netlist).
    * - U2
      - A seek ends because a symbol came out of order just after its last SIC load, with the decode
        of that load waiting. ``stop`` leaves the capture locked, so the lock rule of 2.1 lets the
@@ -646,7 +648,8 @@ not read, so E1 and E3 were reasoned from the RTL.
      - Nothing was folded: every bit has its own multiplexer, decode gate and inverter, so no gate is
        added. The fix takes 134 pin moves, seven spare drivers near the check bits (37 to 199 um
        away), and thirteen freed inverters, and leaves 28 freed cells driving nothing (run r32).
-       The consumer check counts them with the spares' open outputs.
+       The consumer check on 2.2's views counts them with the spares' open outputs, 1,132 drivers
+       without parasitics in all (run r34).
    * - E2
      - The router moves neighbours and clock trunks and routes up to TopMetal1, which carries the
        supply mesh, and the 1.x ECO stage repairs with filler removal and buffers, so ``frozen``
@@ -658,7 +661,8 @@ not read, so E1 and E3 were reasoned from the RTL.
      - Sign-off's ``frozen`` check, ``check-wiring`` with its planted cases, and ``check-masks``
      - ``frozen`` passes with the base layers and the six layers above Metal4 kept (12 of 12).
        47,298 of 47,401 nets, every clock net among them, keep their wiring, and only the 103 listed
-       change. The GDS differs from 2.1's on Metal1 to Metal4 and Via1 to Via3 alone (run r32).
+       change. The GDS differs from 2.1's on Metal1 to Metal4 and Via1 to Via3 alone (runs r32 and
+       r34).
    * - E3
      - A path from the sign register through the multiplexer could need a hold cell that no cluster
        gives, and the enables' and lanes' new loads could break the fanout limit of eight.
@@ -676,8 +680,8 @@ not read, so E1 and E3 were reasoned from the RTL.
      - No antenna repair, the clusters' diodes only for spare inputs, and a stricter antenna check of
        the ECO's GDS.
      - ``check-antenna-strict`` with its planted cases, and sign-off's ``antenna`` check
-     - No diode is used. The strict deck shows no marker on the ECO's GDS, as on 2.1's (run r32),
-       and sign-off's antenna check passes (run r33).
+     - No diode is used. The strict deck shows no marker on the ECO's GDS, as on 2.1's (runs r32
+       and r34), and sign-off's antenna check passes (runs r33 and r34).
    * - E5
      - Taking the vector files out of the lock and changing them in place would leave 2.2 signed off
        against unlocked expectations and make 2.1's frozen bench expect the new order.
@@ -688,4 +692,4 @@ not read, so E1 and E3 were reasoned from the RTL.
        compared with r28 before the ECO starts
      - The lock is unchanged but for the die bound. The field comparison passes and fails on its
        three planted cases (run r30). ``check-release-2-1`` found 2.1's rebuilt DEF and netlist
-       equal to r28's.
+       equal to r28's in the release run r34, whose ``lock`` compared 15 of 15 locked files.

@@ -28,6 +28,12 @@ patch in the ldpc run and the 22 others, Q1's among them. The mutants check caug
 proved equivalent, 1 set aside) and 18 of 20 in control logic; coverage was 97.04% of lines and
 96.20% of branches.
 
+The five mutants that survive sign-off's count lie where release 2.1's did: the capture's
+``!abort`` stuck at 1, ``res_valid`` and ``finish_pending`` in the MER estimator, ``partial_low``
+never reset, and ``p3_valid`` never reset. ``tools/mutant_proofs/check_survivors.py``, run on a copy
+of the project with the patched RTL in ``rtl/``, killed or proved all of them (7 passed, 0 failed),
+outside this run.
+
 Own checks
 ----------
 

@@ -8,64 +8,80 @@ a layered min-sum LDPC decoder, measures MER and spectrum occupancy, and writes 
 channel, which the host reads over SPI. It is a flat core of standard cells and nine SRAMs inside a
 55-pad ring, clocked at 104.448 MHz.
 
-![Routed chip, release 2.1](doc/images/routed.png)
+![Routed chip, release 2.2](doc/images/routed.png)
 
-The picture shows the routed chip of release 2.1 (run r28) on its 1,894.08 um core (die 2,624.08 um
+The picture shows the routed chip of release 2.2 (run r34) on its 1,894.08 um core (die 2,624.08 um
 square): the four capture banks along the south edge, the LDPC memories in the north-east, the pilot
 and result RAMs on the west edge, and the pad ring with bond pads. The white squares mark the 67
-spare cell clusters.
+spare cell clusters, the yellow lines the nets that release 2.2 changed, and the orange squares the
+seven spare cells that it took. `doc/images/eco_region_2_2.png` shows that region closer.
 
 ## Status
 
 | Release | Commit | Sign-off | What it is |
 |---|---|---|---|
-| 2.2 | this commit | built, and passed sign-off's checks in parts (runs r32, r33); its release and recording runs are not yet recorded | release 2.1's routed layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3 alone (U1), with seven spare cells; documents and a test stand-in corrected for U2 |
+| 2.2 | 500dab7 (runs r34, r35) | **SIGNOFF PASS** on the release bars, run r34, with the locked files compared and every own check passing; recording run r35 under way | release 2.1's routed layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3 alone (U1), with seven spare cells; the guide and a test stand-in corrected for U2 |
 | 2.1 | e526d16 (runs r28, r29) | **SIGNOFF PASS** on the release bars, run r28, with the locked files compared and every own check passing; recording run r29 also SIGNOFF PASS, with the extra DRC rules | release 2.0 with the sequencer's lock rule (Q1) and 67 spare cell clusters, on an outline set again at its RTL freeze |
 | 2.0 | 52690b0 (runs r24, r25) | **SIGNOFF PASS** on the release bars, run r25, every own check passing; recording run r24 also SIGNOFF PASS | register clock gating and `scan_out` held low outside scan mode, on an outline set again at its RTL freeze |
 | 1.1 | 56c2b7f | **SIGNOFF PASS** on the release bars, run r17; recording run r16 also SIGNOFF PASS | release 1.0's routed layout with a functional ECO that fixes P1 and P2 |
 | 1.0 | ea9c6ea | **SIGNOFF PASS** on the release bars, run r12; recording run r13 | the first release; has the known faults P1 and P2 |
 
-**Release 2.1 is commit e526d16.** Run r28 built it from a clean clone of that commit with an empty
-build folder and the locked files beside the clone, by one `make signoff SIGNOFF_FLAGS=--release`,
-and gave **SIGNOFF PASS** on the release bars with `lock` compared, nothing on the pending list, 37.94
-mW in the peak workload's window against at most 45.0, and every own check passing, the spare cell
-check among them (`runs/r28_release_signoff_2_1.rst`, which holds the before-and-after table against
-release 2.0). The recording run r29, `make signoff SIGNOFF_FLAGS=--record` with the kit's extra DRC
-rules from a clean clone of the same commit with the locked files beside it, also gave **SIGNOFF
-PASS** with every own check passing, built the same final DEF and netlist, and wrote the committed
-figures unchanged (`runs/r29_record_signoff_2_1.rst`). The lock rule's host unit runs fail on
-release 2.0's RTL and pass on 2.1's (run r26), and the outline is 56% of 2.1's placed area with the spares (run r27). The commits after
-e526d16 add the run records, hand-off views, pictures and documents, and a hand-off check that now
-counts the spares' open outputs; they do not change the design or the flow.
+**Release 2.2 is commit 500dab7.** Run r34 built it from a clean clone of that commit with an empty
+build folder and the locked files beside the clone, by one `make signoff SIGNOFF_FLAGS=--release`:
+release 2.1 rebuilt and found equal to run r28's final DEF and netlist, the ECO built on it, and
+**SIGNOFF PASS** on the release bars of `signoff/cdr_seek_2_2.toml` with `lock` compared (15 of 15
+locked files), `frozen` passing with `base_layers` kept (no cell added, removed, sized or moved,
+103 nets rerouted), 37.96 mW in the peak workload's window against at most 45.0, 23 of 23 faults
+caught, and every own check passing (`runs/r34_release_signoff_2_2.rst`, with the before-and-after
+table against release 2.1). U1's payload cases fail on 2.1's RTL and pass on 2.2's (run r30), and
+pass on 2.2's final netlist and fail on 2.1's (`make check-sic-netlist`, on r34's netlist). The masks
+that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4; every other mask of release 2.1
+is reused (`doc/release_notes.rst`). The commits after 500dab7 add the run records, hand-off views,
+pictures, documents and the netlist check of U1's cases; they do not change the design or the flow.
 
-Closed in release 2.1: the lock rule (Q1 of the design review), with host unit runs that sweep the
-landing of CONTROL.adc_reset against a symbol's completion, the end of the FFT and a waiting decode,
-a fault patch caught by `tests/review/run.sh` and by sign-off's fault list; 67 spare cell clusters
-(1,608 cells, 21,882 um2) with their flip-flops on the core clock tree, checked on the final netlist
-and DEF with three planted faults, marked on the layout pictures and listed in
-`handoff/spare_cells.csv`; the outline set again at the freeze (1,894.08 um core, 2,624.08 um die,
-55.9% placed, 56.76% routed) and 2.1's die held as a goal of the sign-off configuration; setup +0.749
-ns and hold +0.083 ns in every mode and corner; IR drop and current density at 1.25 times the power;
-DRC with the extra rules and density rules, LVS; the hand-off views with their consumer check, pad list and grid report (run r28); the
-plan's review (S1 to S5 in `doc/design_review.rst`); and `make signoff` leaves the committed pad
-list as it is.
+Closed in release 2.2: SIC_WORD holds payload bits 0 to 31 in transmission order (U1), with 37 LDPC
+unit cases of known payloads that fail on 2.1's RTL and pass on the patch (run r30), the vector files
+regenerated in the patch and compared field by field with the locked ones, and a fault patch that
+restores the old order, caught by the top-level bench in sign-off's fault list; the fix in metal and
+via layers alone on 2.1's base, with the edit list taken from 2.1's netlist (134 pin moves, seven
+spare cells, thirteen freed inverters, no cell added, moved or sized) and timed on 2.1's extraction
+before layout (run r32); the touched nets routed in a scratch session with every other net held,
+and sign-off's `frozen` check keeping the base layers, clock tree, ports, pins, pin order, outline
+and the six layers above Metal4; the wiring of every other net, the mask-by-mask comparison of the
+GDS and the strict antenna deck as own checks; the guide, the README and 2.1's notes saying what a
+seek that ends by itself does (U2), with the host bench's stand-in corrected and a self-stop case at
+20 and 63 iterations (run r31); the correlator's two lanes in the specification and MER's reading at
+saturation in the guide.
 
-Open and known weaknesses: the locked limits still state the 1.x outline as the die bound, because
-only their owner can change a locked file, so 2.1's die is held by the project's own sign-off
-configuration instead (S5); the spares take 2.7% of the placed area, not the planned 2%, because the
-kit's fanout limit needs six tie cells in a cluster, and they draw 1.08 mW, not the planned 0.5 mW,
-because the tree's leaf buffers that drive their flip-flops count too; no metal-only fix flow that
-uses the spares exists yet; sign-off's SRAM power reads the macros' conditional power as if their
-pins were independent, and with the SRAM clock pins counted by accesses, `make power-analysis` on
-run r28 puts release 2.1 at 46.02 mW, 1.02 mW over the goal (release 2.0: 44.93 mW, just inside),
-the step being the spares' 1.08 mW, so the goal is met only by sign-off's own figure; no budget
-per level of gating was set (G5); the outline rule does not budget the tree's growth (G6); the multiplier proof reads inferred clock gates as enables; six mutants survive in
-sign-off's count because the top-level bench is locked, and each is killed by a unit bench or proved
-equivalent by `tools/mutant_proofs` (7 of 7 on release 2.1's RTL and unit benches at commit
-bafd92b, which e526d16 leaves unchanged there); the gate-level BIST runs without delays, and no
-ATPG patterns exist; a seek that ends by itself while the decode of its last SIC load waits still runs that decode, so LDPC_RESULT
-and SIC_WORD hold it and the result word comes up to one decode at the configured iterations later, 78,953 cycles at 20 and 248,330
-at 63 in run r31 (interface guide, "Loss of lock").
+Open and known weaknesses:
+
+* The equivalence checker's two-step proof, an own check of release 2.1, needs the synthesis that made
+  the layout, which the ECO's netlist no longer matches; a two-step and a one-step job on 2.2 both
+  ended undecided, so 2.2's equivalence rests on sign-off's `equiv` and `rtl` checks.
+* With every equalized value saturated, MER reads 255 (63.75 dB) with valid set, which a blending
+  host would take for an excellent signal (interface guide, MER).
+* The `[frozen]` table's `layers` are the layers that sign-off holds unchanged, so the configuration
+  names the six kept layers above Metal4 rather than the seven that the fix changes, and it lists no
+  spare under `except`, since no kept item changes at a spare and sign-off fails an `except` name
+  that matches nothing. The release notes name the masks that change.
+* The host unit mutant `rule_without_lock` now survives: with the stand-in keeping its lock on
+  `stop`, only an ADC reset drops the lock during a seek, so by reading it is equivalent in the chip.
+  No proof was run.
+* Cluster 40 has no inverter or buffer left, and the reach from an unused buffer or inverter grows to
+  about 276 um on the east side.
+* Sign-off's SRAM power reads the macros' conditional power as if their pins were independent; with
+  the SRAM clock pins counted by accesses, `make power-analysis` put release 2.1 at 46.02 mW on run
+  r28, 1.02 mW over the goal, the step being the spares' 1.08 mW, so the goal is met by sign-off's
+  own figure only.
+* Unchanged from 2.1: the spares take 2.7% of the placed area, not the planned 2%, and draw 1.08 mW,
+  not 0.5 mW; no budget per level of gating (G5); the outline rule does not budget the tree's growth
+  (G6); the multiplier proof reads inferred clock gates as enables; the mutants that survive
+  sign-off's count are killed by a unit bench or proved equivalent by `tools/mutant_proofs` (7 of 7 on
+  release 2.1's RTL); the gate-level BIST runs without delays, and no ATPG patterns exist.
+* A seek that ends by itself while the decode of its last SIC load waits still runs that decode, so
+  LDPC_RESULT and SIC_WORD hold it and the result word comes up to one decode at the configured
+  iterations later, 78,953 cycles at 20 and 248,330 at 63 in run r31 (interface guide, "Loss of
+  lock"). This is release 2.0's behaviour, now documented.
 
 Release 2.2 is release 2.1's layout with the patch `eco/release_2_2.patch`, built and signed off by
 `make signoff` with `signoff/cdr_seek_2_2.toml` (`doc/eco.rst`). Release 2.1 is still built by the
@@ -78,21 +94,21 @@ Release 2.0 is rebuilt from its own commit: check out 52690b0 and run
 and 56c2b7f (the latter builds 1.0 and then the ECO of 1.1). Their run records stay in `runs/`.
 Release 2.1's bench is release 2.0's, which is release 1.1's with the ECO patch of 1.1 rolled in.
 
-| Target (specification) | Release 2.1 | Run |
+| Target (specification) | Release 2.2 | Run |
 |---|---|---|
-| Power of the peak workload at the slow corner at most 45.0 mW | 37.94 mW (2.0: 36.86 mW) | r28 |
-| Beacon search lane-cycles at most 280,000 | 133,150 cycles at two lanes, 266,300 lane-cycles | r28 |
-| Sign-off size ceiling 62,000 cells | 39,913 synthesized cells, 38,254 logic cells | r28 |
-| Core outline from 56% utilization at RTL freeze, within 57% when routed, die within the earlier outline | 1,894.08 um core, 2,624.08 um die (6.89 mm2); 55.9% placed, 56.76% routed | r27, r28 |
-| Setup in every mode at every corner | worst +0.749 ns (func and bist, slow) | r28 |
-| Clock gate enables within 7.8 ns of the launching edge at the slow corner | latest 6.833 ns of 651 gates on the core clock; gating setup +1.773 ns, hold +0.285 ns in every mode and corner | r28 (gate slack report) |
-| Hold in every mode at every corner | worst +0.083 ns (fast corner) | r28 |
-| Static IR drop at most 2% per rail at 1.25 times the workload's power | 0.305% at 1.25 times 37.94 mW | r28 |
-| Supply current density within 70% of the LEF limit at 1.25 times that power | worst 28.4% of that share; worst via 51.0% read per um2 of cut | r28 |
-| DRC and LVS on the final GDS with seal ring and fill | clean with the main deck, extra rules and density rules; LVS 26 of 26 | r28, r29 |
-| Six scan chains balanced within one flip-flop, every flip-flop shifting | 1,100 to 1,101 flip-flops a chain, the 134 spare flip-flops outside them; every gate's test enable on `scan_en`; scan shift through all six passes on the final netlist | r28 |
-| Spare cells for metal-only fixes, within about 200 um of every cell | 67 clusters, 1,608 cells, 21,882 um2; farthest placed cell 227.0 um, limit 240 um | r28 |
-| Bench on RTL, synthesized and final netlists; coverage; mutants; planted faults | all pass; 97.03% lines, 96.19% branches; 26 of 30 and 18 of 20 mutants; 22 of 22 faults caught, Q1's among them | r28 |
+| Power of the peak workload at the slow corner at most 45.0 mW | 37.96 mW (2.1: 37.94 mW) | r34 |
+| Beacon search lane-cycles at most 280,000 | 133,150 cycles at two lanes, 266,300 lane-cycles | r34 |
+| Sign-off size ceiling 62,000 cells | 39,971 synthesized cells (fresh synthesis of the patched RTL), 38,280 logic cells | r34 |
+| Die within the locked bound of 6,885,796 um2 | 2,624.08 um square (6,885,796 um2), 1,894.08 um core, 56.76% routed, release 2.1's outline | r34 |
+| Setup in every mode at every corner | worst +0.749 ns (func and bist, slow) | r34 |
+| Clock gate enables within 7.8 ns of the launching edge at the slow corner | latest 6.833 ns of 651 gates on the core clock; gating setup +1.773 ns, hold +0.285 ns in every mode and corner | r34 (gate slack report) |
+| Hold in every mode at every corner | worst +0.083 ns (fast corner) | r34 |
+| Static IR drop at most 2% per rail at 1.25 times the workload's power | 0.305% at 1.25 times 37.96 mW | r34 |
+| Supply current density within 70% of the LEF limit at 1.25 times that power | worst 28.5% of that share; worst via 51.0% read per um2 of cut | r34 |
+| DRC and LVS on the final GDS with seal ring and fill | clean with the main deck and density rules (r34) and with the extra rules (r33); LVS 26 of 26 | r33, r34 |
+| Six scan chains balanced within one flip-flop, every flip-flop shifting | 1,100 to 1,101 flip-flops a chain; scan shift through all six passes on the final netlist | r34 |
+| Spare cells for metal-only fixes, within about 200 um of every cell | 67 clusters, 1,601 cells left after the fix took 7; farthest placed cell 227.0 um, limit 240 um | r34 |
+| Bench on RTL, synthesized and final netlists; coverage; mutants; planted faults | all pass; 97.04% lines, 96.20% branches; 27 of 30 and 18 of 20 mutants; 23 of 23 faults caught, U1's and Q1's among them | r34 |
 
 ## Using the repository
 
@@ -104,13 +120,17 @@ to a scratch folder if you like.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: vector check, the own checks' cases, the BIST on the RTL, unit benches, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL in two steps, the early sign-off on the placed design, the floorplan check, and the spare cell check with its planted faults |
+| `make ci` | the test command: vector check, the own checks' cases, the BIST on the RTL, unit benches, sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL in two steps, the early sign-off on the placed design, the floorplan check, the spare cell check with its planted faults, and for release 2.2 the patched copy, its LDPC unit cases on both RTLs, the vector field comparison with its cases, and sign-off's lock, design, bench and coverage checks on 2.2's configuration |
 | `make unit-<name>` | one unit's bench (capture, fft, loader, correlator, ldpc, host, infra) |
 | `make unit-host-lock-rule` | the host unit runs of the lock rule alone, ending in a verdict line for sign-off's fault list |
 | `make synth` | the core's synthesis with register clock gating, then the chip's |
 | `make flow` | synthesis, floorplan, scan, power grid, placement with the spare cells, and repair, with the placed picture, the floorplan check and the spare cell check with its planted faults |
 | `make final` | the flow on to clock trees, routing, the ECO stage and the GDS with seal ring and fill |
-| `make signoff` | every stage from a clean checkout to the GDS, the whole sign-off of `signoff/cdr_seek.toml`, and the project's own checks on the final netlist and DEF (equivalence of the final netlist, scan shift, four-state reset, the spare cells and their planted faults, IR drop and current density at 1.25 times the workload's power, utilization, clock trees with each gated group, multiplier proof, gate-level BIST of each memory, pad list and its cases, the pad list against release 1.1); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that file |
+| `make signoff` | release 2.2: release 2.1 built to its GDS and checked against run r28, the ECO built on it, the whole sign-off of `signoff/cdr_seek_2_2.toml`, and the own checks on the ECO's netlist and DEF (scan shift, four-state reset, the spare cells with the used ones listed and their planted faults, IR drop and current density at 1.25 times the workload's power, utilization, clock trees, multiplier proof, gate-level BIST of each memory, the pad list and its cases, against release 1.1's columns and against 2.1's whole list, every other net's wiring, the GDS mask by mask, the strict antenna deck, each with its planted cases); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that file |
+| `make signoff-2.1` | release 2.1's own sign-off with `signoff/cdr_seek.toml` and its own checks |
+| `make eco-plan eco-estimate eco-final eco-gds` | release 2.2's edit list, its timing estimate on a release 2.1 sign-off run's extraction (`ESTIMATE_PARASITICS`), the routed ECO and its GDS |
+| `make unit-ldpc-2-2 unit-ldpc-2-2-on-2-1 check-vectors-2-2` | the patched LDPC unit bench on the patched RTL and on 2.1's, and the field comparison of the regenerated vector files |
+| `make handoff-2.2 grid-report-2.2 power-analysis-2.2 gate-slack-2.2 eco-picture-doc` | release 2.2's hand-off views, grid report, power analysis, gate slack report and pictures from its sign-off run |
 | `make power-analysis` | power by unit and kind, register banks, SRAM accesses and levers from a sign-off run (`POWER_SIGNOFF=build/signoff/full` by default) |
 | `make gate-slack` | each clock gate's enable slack and arrival in every mode and corner, against the 7.8 ns budget, from a sign-off run's parasitics |
 | `python3 tools/mutant_proofs/check_survivors.py --out DIR --threads 4` | the unit-bench kills and proofs of the six mutants that survive sign-off's count |
@@ -121,16 +141,17 @@ to a scratch folder if you like.
 | `make spare-list-doc SPARE_LIST_RUN=rNN` | `handoff/spare_cells.csv` from the final DEF |
 | `tests/review/run.sh` | the bench with each design review fix removed in a copy |
 
-Sign-off is the installed command `signoff`, configured in `signoff/cdr_seek.toml`, which includes
-the specification's locked limits in `signoff/cdr_seek.limits.toml`. Only SIGNOFF PASS counts as
+Sign-off is the installed command `signoff`, configured in `signoff/cdr_seek_2_2.toml` for release
+2.2 and `signoff/cdr_seek.toml` for release 2.1, both of which include the specification's locked
+limits in `signoff/cdr_seek.limits.toml`. Only SIGNOFF PASS counts as
 signed off.
 
 ## Documents
 
 - `doc/specification.rst` with the unit sections in `doc/spec/`: the specification, floorplan, clocking and power
 - `doc/interface.rst`: pins, SPI, registers, result word and resets, for the integrator
-- `doc/release_notes.rst`: what releases 2.1, 2.0, 1.1 and 1.0 contain
-- `doc/eco.rst`: how release 1.1 was built on release 1.0's layout (from its own commit)
+- `doc/release_notes.rst`: what releases 2.2, 2.1, 2.0, 1.1 and 1.0 contain, and the masks that 2.2 changes
+- `doc/eco.rst`: how release 2.2 is built on release 2.1's layout, and where release 1.1's ECO is described
 - `doc/handoff.rst`, `doc/pad_list.rst`, `doc/grid_report.rst`, `handoff/spare_cells.csv`: hand-off notes, pad list, grid report and spare cell list
 - `doc/design_review.rst`: the review findings, the tests that cover them and what removing each fix shows
 - `runs/README.rst`: the run table and the record of each run that decided something
