@@ -614,8 +614,8 @@ Known limits and open items
    * - the kit's extra DRC rules
      - not run by a release run, which leaves them out at over 10,000 cells; they passed in the
        recording runs r13 (release 1.0), r16 (release 1.1), r24 (release 2.0), r29 (release 2.1) and
-       on release 2.2's layout in the partial runs r33
-     - r13, r16, r24, r29, r33
+       r35 (release 2.2)
+     - r13, r16, r24, r29, r35
    * - timing models of release 1.0 read optimistic on the three ``-ignore_clock_latency`` bounds
      - up to 2.01 ns on ``spi_cs_n`` at the slow corner; corrected in 1.1 (r15)
      - r10, r12, r15

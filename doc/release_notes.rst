@@ -4,11 +4,17 @@ Release notes
 Version 2.2
 -----------
 
-Version 2.2 of the CDR seek chip is release 2.1's routed layout with SIC_WORD's load order fixed in metal and via layers alone (finding U1 of the design review). Every cell, its place
-and orientation, and every filler cell are those of release 2.1, so 2.1's base masks are reused. Its
-sign-off configuration is ``signoff/cdr_seek_2_2.toml``, and ``doc/eco.rst`` describes how it is
-built. Figures below come from the partial sign-off runs r33 and the edit list of run r32 unless
-another run is named.
+Version 2.2 of the CDR seek chip is commit 500dab7, release 2.1's routed layout with SIC_WORD's
+load order fixed in metal and via layers alone (finding U1 of the design review). Every cell, its
+place and orientation, and every filler cell are those of release 2.1, so 2.1's base masks are
+reused. Its sign-off configuration is ``signoff/cdr_seek_2_2.toml``, and ``doc/eco.rst`` describes
+how it is built. Run r34 rebuilt it from a clean clone of that commit with an empty build folder and
+the locked files beside it (``make signoff SIGNOFF_FLAGS=--release``) and gave SIGNOFF PASS on
+sign-off's release bars, with the locked files compared, nothing on the pending list and every own
+check passing. The recording run r35 (``--record``, with the kit's extra DRC rules) from a clean
+clone of the same commit also gave SIGNOFF PASS, built the same final DEF and netlist and wrote the
+same recorded figures. Figures below come from run r34 and the edit list of run r32 unless another
+run is named.
 
 What changed
 ~~~~~~~~~~~~
@@ -37,7 +43,7 @@ What changed
      - 2,417,419 um, the seven new lanes of 0.9 to 1.2 mm each
    * - power in the peak workload's window, slow corner
      - 37.94 mW (run r28)
-     - 37.96 mW, limit 45.0 mW
+     - 37.96 mW, limit 45.0 mW; 46.04 mW with the SRAM clock pins counted by accesses (2.1: 46.02)
    * - setup and hold, worst of every mode and corner
      - +0.749 ns and +0.083 ns (run r28)
      - +0.749 ns and +0.083 ns

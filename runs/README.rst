@@ -376,3 +376,14 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean (main deck and density)
      - 835,147 (56.76%)
      - :doc:`r34_release_signoff_2_2`
+   * - r35
+     - 500dab7, clean clone, locked files beside it
+     - release 2.2: the same build, full sign-off with ``--record`` (extra DRC rules), every own
+       check
+     - +0.749 (func and bist, slow)
+     - 0.00
+     - +0.083 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean with the extra rules
+     - 835,147 (56.76%)
+     - :doc:`r35_record_signoff_2_2`

@@ -122,8 +122,8 @@ left (cyan).
 Not run here
 ------------
 
-The kit's extra DRC rules, which a release run leaves out at this size; they passed in run r33 and
-in the recording run r35. The equivalence checker's own proof, which does not carry over to the ECO
+The kit's extra DRC rules, which a release run leaves out at this size; they passed on the same
+layout in the partial runs r33 and in the recording run r35. The equivalence checker's own proof, which does not carry over to the ECO
 (``doc/eco.rst``). U1's payload cases on the final netlist (``make check-sic-netlist``) were added
 after this commit and run on this run's netlist afterwards: 37 of 37 passed, and 37 of 37 failed on
 release 2.1's netlist.

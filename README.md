@@ -20,7 +20,7 @@ seven spare cells that it took. `doc/images/eco_region_2_2.png` shows that regio
 
 | Release | Commit | Sign-off | What it is |
 |---|---|---|---|
-| 2.2 | 500dab7 (runs r34, r35) | **SIGNOFF PASS** on the release bars, run r34, with the locked files compared and every own check passing; recording run r35 under way | release 2.1's routed layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3 alone (U1), with seven spare cells; the guide and a test stand-in corrected for U2 |
+| 2.2 | 500dab7 (runs r34, r35) | **SIGNOFF PASS** on the release bars, run r34, with the locked files compared and every own check passing; recording run r35 also SIGNOFF PASS, with the extra DRC rules and every own check passing | release 2.1's routed layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3 alone (U1), with seven spare cells; the guide and a test stand-in corrected for U2 |
 | 2.1 | e526d16 (runs r28, r29) | **SIGNOFF PASS** on the release bars, run r28, with the locked files compared and every own check passing; recording run r29 also SIGNOFF PASS, with the extra DRC rules | release 2.0 with the sequencer's lock rule (Q1) and 67 spare cell clusters, on an outline set again at its RTL freeze |
 | 2.0 | 52690b0 (runs r24, r25) | **SIGNOFF PASS** on the release bars, run r25, every own check passing; recording run r24 also SIGNOFF PASS | register clock gating and `scan_out` held low outside scan mode, on an outline set again at its RTL freeze |
 | 1.1 | 56c2b7f | **SIGNOFF PASS** on the release bars, run r17; recording run r16 also SIGNOFF PASS | release 1.0's routed layout with a functional ECO that fixes P1 and P2 |
@@ -33,11 +33,15 @@ release 2.1 rebuilt and found equal to run r28's final DEF and netlist, the ECO 
 locked files), `frozen` passing with `base_layers` kept (no cell added, removed, sized or moved,
 103 nets rerouted), 37.96 mW in the peak workload's window against at most 45.0, 23 of 23 faults
 caught, and every own check passing (`runs/r34_release_signoff_2_2.rst`, with the before-and-after
-table against release 2.1). U1's payload cases fail on 2.1's RTL and pass on 2.2's (run r30), and
+table against release 2.1). The recording run r35, `make signoff SIGNOFF_FLAGS=--record` with the
+kit's extra DRC rules from a clean clone of the same commit with the locked files beside it, also
+gave **SIGNOFF PASS** with every own check passing, built the same final DEF and netlist, and wrote the committed figures
+unchanged (`runs/r35_record_signoff_2_2.rst`). U1's payload cases fail on 2.1's RTL and pass on 2.2's (run r30), and
 pass on 2.2's final netlist and fail on 2.1's (`make check-sic-netlist`, on r34's netlist). The masks
 that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4; every other mask of release 2.1
 is reused (`doc/release_notes.rst`). The commits after 500dab7 add the run records, hand-off views,
-pictures, documents and the netlist check of U1's cases; they do not change the design or the flow.
+pictures and documents, add the netlist check of U1's cases to the own checks, and give the 2.2
+hand-off target its parasitics folder; they change neither the design nor the layout flow.
 
 Closed in release 2.2: SIC_WORD holds payload bits 0 to 31 in transmission order (U1), with 37 LDPC
 unit cases of known payloads that fail on 2.1's RTL and pass on the patch (run r30), the vector files
@@ -70,14 +74,14 @@ Open and known weaknesses:
 * Cluster 40 has no inverter or buffer left, and the reach from an unused buffer or inverter grows to
   about 276 um on the east side.
 * Sign-off's SRAM power reads the macros' conditional power as if their pins were independent; with
-  the SRAM clock pins counted by accesses, `make power-analysis` put release 2.1 at 46.02 mW on run
-  r28, 1.02 mW over the goal, the step being the spares' 1.08 mW, so the goal is met by sign-off's
-  own figure only.
+  the SRAM clock pins counted by accesses, `make power-analysis-2.2` puts release 2.2 at 46.04 mW on
+  run r34 (2.1: 46.02 mW on r28), 1.04 mW over the goal, the step from 2.0 being the spares'
+  1.08 mW, so the goal is met by sign-off's own figure only.
 * Unchanged from 2.1: the spares take 2.7% of the placed area, not the planned 2%, and draw 1.08 mW,
   not 0.5 mW; no budget per level of gating (G5); the outline rule does not budget the tree's growth
-  (G6); the multiplier proof reads inferred clock gates as enables; the mutants that survive
-  sign-off's count are killed by a unit bench or proved equivalent by `tools/mutant_proofs` (7 of 7 on
-  release 2.1's RTL); the gate-level BIST runs without delays, and no ATPG patterns exist.
+  (G6); the multiplier proof reads inferred clock gates as enables; the five mutants that survive
+  sign-off's count on 2.2's RTL are killed by a unit bench or proved equivalent by
+  `tools/mutant_proofs` (7 of 7 on a copy with the patched RTL, as on 2.1's); the gate-level BIST runs without delays, and no ATPG patterns exist.
 * A seek that ends by itself while the decode of its last SIC load waits still runs that decode, so
   LDPC_RESULT and SIC_WORD hold it and the result word comes up to one decode at the configured
   iterations later, 78,953 cycles at 20 and 248,330 at 63 in run r31 (interface guide, "Loss of
@@ -87,12 +91,14 @@ Release 2.2 is release 2.1's layout with the patch `eco/release_2_2.patch`, buil
 `make signoff` with `signoff/cdr_seek_2_2.toml` (`doc/eco.rst`). Release 2.1 is still built by the
 files at its own paths and signed off by `make signoff-2.1`. The lock moved on with release 2.2 (the
 die bound is now 2.1's), so releases before 2.2 are rebuilt from their own commits without the
-current lock beside the clone, and their `lock` check then has no lock to compare.
+current lock beside the clone, where sign-off's `lock` check has nothing to compare and is not
+applicable.
 
-Release 2.0 is rebuilt from its own commit: check out 52690b0 and run
-`make signoff SIGNOFF_FLAGS=--release`. Releases 1.0 and 1.1 are rebuilt the same way from ea9c6ea
-and 56c2b7f (the latter builds 1.0 and then the ECO of 1.1). Their run records stay in `runs/`.
-Release 2.1's bench is release 2.0's, which is release 1.1's with the ECO patch of 1.1 rolled in.
+Release 2.1 is rebuilt from its own commit: check out e526d16 and run
+`make signoff SIGNOFF_FLAGS=--release`. Releases 2.0, 1.1 and 1.0 are rebuilt the same way from
+52690b0, 56c2b7f and ea9c6ea (56c2b7f builds 1.0 and then the ECO of 1.1). Their run records stay in
+`runs/`. Release 2.2's bench code is release 2.1's, which is release 2.0's, and its vector files are
+those of the patched copy.
 
 | Target (specification) | Release 2.2 | Run |
 |---|---|---|
@@ -105,7 +111,7 @@ Release 2.1's bench is release 2.0's, which is release 1.1's with the ECO patch 
 | Hold in every mode at every corner | worst +0.083 ns (fast corner) | r34 |
 | Static IR drop at most 2% per rail at 1.25 times the workload's power | 0.305% at 1.25 times 37.96 mW | r34 |
 | Supply current density within 70% of the LEF limit at 1.25 times that power | worst 28.5% of that share; worst via 51.0% read per um2 of cut | r34 |
-| DRC and LVS on the final GDS with seal ring and fill | clean with the main deck and density rules (r34) and with the extra rules (r33); LVS 26 of 26 | r33, r34 |
+| DRC and LVS on the final GDS with seal ring and fill | clean with the main deck and density rules (r34) and with the extra rules (r35); LVS 26 of 26 | r34, r35 |
 | Six scan chains balanced within one flip-flop, every flip-flop shifting | 1,100 to 1,101 flip-flops a chain; scan shift through all six passes on the final netlist | r34 |
 | Spare cells for metal-only fixes, within about 200 um of every cell | 67 clusters, 1,601 cells left after the fix took 7; farthest placed cell 227.0 um, limit 240 um | r34 |
 | Bench on RTL, synthesized and final netlists; coverage; mutants; planted faults | all pass; 97.04% lines, 96.20% branches; 27 of 30 and 18 of 20 mutants; 23 of 23 faults caught, U1's and Q1's among them | r34 |
