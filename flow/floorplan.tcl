@@ -5,7 +5,7 @@ source flow/load.tcl
 # Read netlist
 read_verilog $::env(NETLIST)
 link_design $design_top
-read_sdc $::env(FLOW_SDC)
+read_sdc $flow_sdc
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

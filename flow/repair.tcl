@@ -1,7 +1,7 @@
 # Placement repair
 
 source flow/load.tcl
-read_sdc $::env(FLOW_SDC)
+read_sdc $flow_sdc
 source $::env(RC_SCRIPT)
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 

@@ -94,8 +94,13 @@ set spare_clearance 30.0
 set spare_reach 240.0
 set spare_clock_pin u_clock_mux_core.u_cell/X
 
+# Constraints
+# Release 2.1's layout is rebuilt from the constraints that built it, so that it stays equal to its release run.
+set flow_constraints constraints/release_2_1
+set flow_sdc $flow_constraints/flow.sdc
+
 # Clock tree and timing repair
-set timing_modes {flow constraints/flow.sdc scan_shift constraints/scan_shift.sdc}
+set timing_modes [list flow $flow_sdc scan_shift $flow_constraints/scan_shift.sdc]
 set cts_cluster_size 8
 set cts_max_skew 0.25
 set sram_clock_gates {u_core.u_cap_bank0.u_macro_gate.u_cell u_core.u_cap_bank1.u_macro_gate.u_cell u_core.u_cap_bank2.u_macro_gate.u_cell u_core.u_cap_bank3.u_macro_gate.u_cell u_core.u_pilot_ram.u_macro_gate.u_cell u_core.u_llr_ram.u_macro_gate.u_cell u_core.u_msg_ram0.u_macro_gate.u_cell u_core.u_msg_ram1.u_macro_gate.u_cell u_core.u_result_ram.u_macro_gate.u_cell}
@@ -119,7 +124,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 # The stage extracts with the flow's rules in one model, where sign-off uses the kit's rules for each corner. On the
 # routed design of run r07 it read fast-corner hold 0.015 ns better than sign-off, so repair aims past zero.
-set eco_modes {func constraints/func.sdc scan_shift constraints/scan_shift.sdc bist constraints/bist.sdc}
+set eco_modes [list func $flow_constraints/func.sdc scan_shift $flow_constraints/scan_shift.sdc bist $flow_constraints/bist.sdc]
 set eco_corners {slow typ fast}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
