@@ -11,9 +11,10 @@ ECO_SYNTH := $(ECO_SYNTH_DIR)/netlist.v
 ECO_CORE_RTL := $(filter-out $(ECO_SRC)/rtl/cdr_seek_chip.v,$(ECO_RTL))
 ECO_CHIP_RTL := $(ECO_SRC)/rtl/cdr_seek_chip.v $(ECO_SRC)/rtl/cdr_clock_mux.v
 ECO_GATE_EXCEPT := u_ldpc.res_sic_word*
-STAGE_INPUTS_eco-synth-core := $(ECO_CORE_RTL) tools/synth_core_eco.tcl $(SYNTH_SDCS)
+ECO_SYNTH_SDCS := constraints/core_synth.sdc constraints/flow.sdc constraints/functional.sdc constraints/reset.sdc
+STAGE_INPUTS_eco-synth-core := $(ECO_CORE_RTL) tools/synth_core_eco.tcl $(ECO_SYNTH_SDCS)
 STAGE_SETTINGS_eco-synth-core := $(STAGE_SETTINGS_synth-core) $(ECO_GATE_EXCEPT)
-STAGE_INPUTS_eco-synth := $(ECO_CORE_NETLIST) $(ECO_CHIP_RTL) tools/synth.tcl $(SYNTH_SDCS)
+STAGE_INPUTS_eco-synth := $(ECO_CORE_NETLIST) $(ECO_CHIP_RTL) tools/synth.tcl $(ECO_SYNTH_SDCS)
 STAGE_SETTINGS_eco-synth := $(STAGE_SETTINGS_synth)
 $(ECO)/stamps/eco-synth-core.sum: $(ECO_SRC)/design.json
 $(ECO)/stamps/eco-synth.sum: $(ECO_CORE_NETLIST)

@@ -4,6 +4,11 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr -no_init -no_splash -threads $(THREADS) -exit
 EQUIVALENCE := eqcheck
 
+# Constraints of the release 2.1 layout
+# Synthesis and layout read the folder that the flow settings name.
+FLOW_CONSTRAINTS := $(shell sed -n 's/^set flow_constraints //p' flow/settings.tcl)
+FLOW_SDCS := $(addprefix $(FLOW_CONSTRAINTS)/,flow.sdc functional.sdc reset.sdc)
+
 # Synthesis
 # The core is synthesized first, with its clocks at its ports so that register clock gates can be inferred.
 # The chip run then reads the core's netlist with the pad ring and the test clock muxes.
@@ -15,7 +20,7 @@ GATE_MIN_BITS := 4
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/netlist.v
 SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_dlygate* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_dl* sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2
-SYNTH_SDCS := constraints/core_synth.sdc constraints/flow.sdc constraints/functional.sdc constraints/reset.sdc
+SYNTH_SDCS := $(addprefix $(FLOW_CONSTRAINTS)/,core_synth.sdc flow.sdc functional.sdc reset.sdc)
 STAGE_INPUTS_synth-core := $(CORE_RTL_FILES) tools/synth_core.tcl $(SYNTH_SDCS)
 STAGE_SETTINGS_synth-core := $(SLOW_LIBS) $(CELL_LEFS) $(SYNTH_DONT_USE) $(THREADS) $(GATE_MIN_BITS)
 STAGE_INPUTS_synth := $(CORE_NETLIST) $(CHIP_RTL_FILES) tools/synth.tcl $(SYNTH_SDCS)
@@ -25,7 +30,7 @@ $(BUILD)/stamps/synth.sum: $(CORE_NETLIST)
 # A core synthesis that infers no clock gate fails, since the gates carry the power goal.
 $(CORE_NETLIST): $(BUILD)/stamps/synth-core.sum
 	mkdir -p $(CORE_SYNTH_DIR)
-	SYNTH_DIR=$(CORE_SYNTH_DIR) RTL_FILES="$(CORE_RTL_FILES)" SYNTH_SDC=constraints/core_synth.sdc SDC_READ_DIR=constraints \
+	SYNTH_DIR=$(CORE_SYNTH_DIR) RTL_FILES="$(CORE_RTL_FILES)" SYNTH_SDC=$(FLOW_CONSTRAINTS)/core_synth.sdc SDC_READ_DIR=$(FLOW_CONSTRAINTS) \
 		SYNTH_DONT_USE="$(SYNTH_DONT_USE)" GATE_MIN_BITS=$(GATE_MIN_BITS) $(SYNTHESIS) tools/synth_core.tcl > $(CORE_SYNTH_DIR)/log.txt 2>&1 \
 		|| { tail -20 $(CORE_SYNTH_DIR)/log.txt; rm -f $@; exit 1; }
 	grep -E "SEQ-011|FLOW-040|^cells|^registers|^area|slack" $(CORE_SYNTH_DIR)/log.txt
@@ -34,7 +39,7 @@ $(CORE_NETLIST): $(BUILD)/stamps/synth-core.sum
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(CHIP_RTL_FILES) $(CORE_NETLIST)" SYNTH_SDC=constraints/flow.sdc SDC_READ_DIR=constraints \
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(CHIP_RTL_FILES) $(CORE_NETLIST)" SYNTH_SDC=$(FLOW_CONSTRAINTS)/flow.sdc SDC_READ_DIR=$(FLOW_CONSTRAINTS) \
 		SYNTH_DONT_USE="$(SYNTH_DONT_USE) sg13g2_slgcp_1" $(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/log.txt 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/log.txt; exit 1; }
 	grep -E "FLOW-040|^cells|^registers|^area|slack" $(SYNTH_DIR)/log.txt
@@ -42,11 +47,11 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sum
 
 # Layout stages
 LAYOUT_COMMON := flow/load.tcl flow/settings.tcl $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(RC_SCRIPT)
-STAGE_INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl constraints/flow.sdc constraints/functional.sdc $(LAYOUT_COMMON)
+STAGE_INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SDCS) $(LAYOUT_COMMON)
 STAGE_INPUTS_scan := $(BUILD)/floorplan/floorplan.odb flow/scan_insert.tcl $(LAYOUT_COMMON)
 STAGE_INPUTS_pdn := $(BUILD)/scan/scan.odb flow/pdn.tcl $(LAYOUT_COMMON)
-STAGE_INPUTS_place := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl constraints/flow.sdc constraints/functional.sdc $(LAYOUT_COMMON)
-STAGE_INPUTS_repair := $(BUILD)/place/place.odb flow/repair.tcl constraints/flow.sdc constraints/functional.sdc $(LAYOUT_COMMON)
+STAGE_INPUTS_place := $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_SDCS) $(LAYOUT_COMMON)
+STAGE_INPUTS_repair := $(BUILD)/place/place.odb flow/repair.tcl $(FLOW_SDCS) $(LAYOUT_COMMON)
 
 $(BUILD)/stamps/floorplan.sum: $(SYNTH_NETLIST)
 $(BUILD)/stamps/scan.sum: $(BUILD)/floorplan/floorplan.odb
@@ -59,7 +64,7 @@ $(BUILD)/stamps/repair.sum: $(BUILD)/place/place.odb
 define layout_stage
 $(BUILD)/$(1)/$(1).odb: $(BUILD)/stamps/$(1).sum
 	mkdir -p $(BUILD)/$(1)
-	STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1)/$(1) STAGE_DIR=$(BUILD)/$(1) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=constraints/flow.sdc \
+	STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1)/$(1) STAGE_DIR=$(BUILD)/$(1) NETLIST=$(SYNTH_NETLIST) \
 		$(LAYOUT) -log $(BUILD)/$(1)/log.txt $(3) > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
 	grep -E "^($(1)|scan|floorplan|place|repair|pdn):" $(BUILD)/$(1)/log.txt || true
 $(BUILD)/$(1)/$(1).def: $(BUILD)/$(1)/$(1).odb
@@ -130,7 +135,7 @@ $(EQ_PASSED): $(BUILD)/stamps/equivalence.sum
 
 # Stages after placement
 # Both take the slow and fast views, and time the flow and scan_shift constraints.
-TIMING_SDCS := constraints/flow.sdc constraints/functional.sdc constraints/scan_shift.sdc
+TIMING_SDCS := $(FLOW_SDCS) $(FLOW_CONSTRAINTS)/scan_shift.sdc
 STAGE_INPUTS_cts := $(BUILD)/repair/repair.odb flow/cts.tcl flow/scenes.tcl $(TIMING_SDCS) $(LAYOUT_COMMON) $(FAST_LIBS)
 STAGE_INPUTS_route := $(BUILD)/cts/cts.odb flow/route.tcl flow/scenes.tcl $(TIMING_SDCS) $(LAYOUT_COMMON) $(FAST_LIBS) $(RCX_RULES)
 $(BUILD)/stamps/cts.sum: $(BUILD)/repair/repair.odb
@@ -145,7 +150,7 @@ TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 	$(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
 export TYP_LIBS
-ECO_SDCS := constraints/func.sdc constraints/scan_shift.sdc constraints/bist.sdc constraints/functional.sdc
+ECO_SDCS := $(addprefix $(FLOW_CONSTRAINTS)/,func.sdc scan_shift.sdc bist.sdc functional.sdc reset.sdc)
 STAGE_INPUTS_eco := $(BUILD)/route/route.odb flow/eco.tcl $(ECO_SDCS) $(LAYOUT_COMMON) $(TYP_LIBS) $(FAST_LIBS) $(RCX_RULES)
 $(BUILD)/stamps/eco.sum: $(BUILD)/route/route.odb
 $(eval $(call layout_stage,eco,$(BUILD)/route/route.odb,flow/eco.tcl))
