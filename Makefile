@@ -223,6 +223,7 @@ include scripts/gate_slack.mk
 include scripts/eco_checks.mk
 include scripts/eco_spares.mk
 include scripts/sic_netlist.mk
+include scripts/mosi_path.mk
 OWN_CHECKS := check-floorplan equivalence checks check-multipliers bist-gate pad-list check-pad-list-cases check-pad-list
 SIGNOFF_STATUS := build/signoff/full.status
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv, or --release for the release bars.
@@ -300,7 +301,8 @@ ECO_SIGNOFF_STATUS := build/signoff/eco.status
 ECO_OWN_CHECKS := check-scan check-reset-x check-current check-ir check-utilization check-clock-tree check-clock-tree-case \
 	check-multipliers bist-gate pad-list check-pad-list-cases check-pad-list check-pad-list-2-1 check-spares-2-2 \
 	check-spares-2-2-cases check-wiring check-wiring-cases check-masks check-masks-cases check-antenna-strict \
-	check-antenna-strict-cases check-sic-netlist check-sic-netlist-2-1 check-sic-netlist-bad
+	check-antenna-strict-cases check-sic-netlist check-sic-netlist-2-1 check-sic-netlist-bad check-mosi-path \
+	check-mosi-path-cases
 ECO_CHECK_SETTINGS := CHECKS_NETLIST=$(ECO_FINAL)/final.v CHECKS_DEF=$(ECO_FINAL)/final.def CHECKS_CTS_DEF=$(ECO_FINAL)/final.def \
 	CHECKS_SIGNOFF=$(ECO_SIGNOFF) CHECKS_SIGNOFF_DEF=$(ECO_FINAL)/final.def NETLIST=$(ECO_FINAL)/final.v \
 	EQ_NETLIST=$(ECO_FINAL)/final.v EQ_DIR=$(ECO)/equivalence EQ_CORE_RTL="$(ECO_CORE_RTL)" EQ_CORE_NETLIST=$(ECO_CORE_NETLIST) \
