@@ -27,9 +27,15 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_input_delay -clock clk_adc -max 275.0 [get_ports {adc_data[*] adc_iq}]
 set_input_delay -clock clk_adc -min 0.0 [get_ports {adc_data[*] adc_iq}]
 
-# SPI inputs, launched on the falling edge of SCK
-set_input_delay -clock clk_spi -max 40.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# SPI data input
+# The host changes spi_mosi at most 40 ns after the falling edge of SCK, and the chip samples it on the next rising edge.
+set_input_delay -clock clk_spi -clock_fall -max 40.0 [get_ports spi_mosi]
+set_input_delay -clock clk_spi -clock_fall -min 0.0 [get_ports spi_mosi]
+
+# SPI chip select
+# The host lowers spi_cs_n at least 100 ns before the first rising edge of SCK, so its budget counts from the rising edge.
+set_input_delay -clock clk_spi -max 40.0 [get_ports spi_cs_n]
+set_input_delay -clock clk_spi -min 0.0 [get_ports spi_cs_n]
 
 # Chip select into the core
 # spi_cs_n also feeds the core's two-flop synchronizer, which has no relation to SCK. A second launch on the

@@ -387,3 +387,14 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean with the extra rules
      - 835,147 (56.76%)
      - :doc:`r35_record_signoff_2_2`
+   * - r37
+     - 778cbf1 and the working tree after it
+     - release 2.2's layout rebuilt; two partial sign-off runs (timing), before and after the
+       ``spi_mosi`` input delay change, and the own MOSI path check
+     - +0.749 (func and bist, slow)
+     - 0.00
+     - +0.083 (fast)
+     - \-
+     - \-
+     - 835,147 (56.76%)
+     - :doc:`r37_mosi_input_delay_2_2`

@@ -106,7 +106,12 @@ Port delays are pin timing, against the clock at its pin.
      - ``clk_adc``
      - 0 to 275
      -
-   * - ``spi_mosi``, ``spi_cs_n``
+   * - ``spi_mosi``
+     - func, bist
+     - ``clk_spi``, falling edge
+     - 0 to 40
+     -
+   * - ``spi_cs_n``
      - func, bist
      - ``clk_spi``
      - 0 to 40
@@ -157,6 +162,11 @@ against ``clk_core`` makes each settle within one core period, pad included. Out
 ``scan_in`` reaches only the scan data pins of the chain heads and ``scan_out`` carries the chain
 tails, so they are held to the same bound. In ``scan_shift`` the functional pins are driven and
 strobed by the tester like the scan pins.
+
+The host changes ``spi_mosi`` after the falling edge of SCK, so its input delay counts from that
+edge. At 10 MHz the data reaches the pin 10 ns before the rising edge that samples it, which leaves
+10 ns for the input pad, the wire and the setup of the first SPI flip-flop. ``spi_cs_n`` falls at
+least 100 ns before the first rising edge, so its 40 ns count from the rising edge.
 
 The MISO path starts on the falling edge of SCK and must meet the host's rising edge 35 ns before the
 next period ends, which leaves 15 ns for input pad, clock tree, clock-to-output and the 10 pF output
@@ -215,6 +225,11 @@ Layout flow constraints
 the flow builds and times the ``scan_en`` tree and sees shift paths. ``scan_en`` and ``scan_in`` get
 an input delay of 3.83 ns against ``clk_core``, the shift budget of 16 ns in 40 ns scaled to the core
 period. ``test_mode`` is bounded like a crossing. The chip synthesis reads the same file.
+
+Release 2.2 keeps release 2.1's layout, so synthesis and the layout stages rebuild it from the
+constraints that built it, in ``constraints/release_2_1``. They time ``spi_mosi`` from the rising
+edge of SCK and are otherwise the same. Sign-off, the project's own timing checks and the hand-off
+views read the constraints above.
 
 Core synthesis
 --------------

@@ -13,7 +13,7 @@ link_design $top
 if {$top eq "cdr_spi"} {
   create_clock -name clk_spi -period 100.0 [get_ports spi_sck]
   set clock clk_spi
-  set_input_delay 40.0 -clock clk_spi [get_ports spi_mosi]
+  set_input_delay 40.0 -clock clk_spi -clock_fall [get_ports spi_mosi]
   set_output_delay 35.0 -clock clk_spi [get_ports spi_miso]
   set_input_delay 0.0 -clock clk_spi [get_ports {acknowledge_toggle read_word*}]
   set_false_path -hold -from [get_ports {acknowledge_toggle read_word*}]
