@@ -155,13 +155,15 @@ Port delays are pin timing, against the clock at its pin.
      - scan_shift
      - ``clk_scan``
      -
-     - 0 to 20
+     - 0
 
 The status outputs are levels that the host reads without a clock of this chip. An output delay of 0
 against ``clk_core`` makes each settle within one core period, pad included. Outside scan mode
 ``scan_in`` reaches only the scan data pins of the chain heads and ``scan_out`` carries the chain
-tails, so they are held to the same bound. In ``scan_shift`` the functional pins are driven and
-strobed by the tester like the scan pins.
+tails, so they are held to the same bound. In ``scan_shift`` the functional inputs are driven by
+the tester like the scan inputs. The functional outputs carry no scan data and are strobed at the end
+of the shift cycle, so their output delay is 0. ``spi_miso`` comes from the one falling-edge
+flip-flop and would not meet the 20 ns budget of the scan outputs.
 
 The host changes ``spi_mosi`` after the falling edge of SCK, so its input delay counts from that
 edge. At 10 MHz the data reaches the pin 10 ns before the rising edge that samples it, which leaves
@@ -211,12 +213,8 @@ No logic joins the ADC and SPI domains, so ``func`` and ``bist`` carry no bound 
 flow adds one in each direction, because the scan chains cross every domain and the flow times shift
 paths on the functional clocks while ``scan_en`` is free.
 
-``spi_cs_n`` is both a clocked input of the SPI domain (40 ns after SCK) and the input of a core
-synchronizer. The bound from ``clk_spi`` to ``clk_core`` counts the 40 ns input delay too, so the
-path from ``spi_cs_n`` to the first stage of that synchronizer misses the bound by about 31 ns in
-``func`` and ``bist``, whatever the layout does. The flow SDC sets that one path false for setup so
-that repair does not work on it. Sign-off slack will report it until the constraint or the design
-changes.
+``spi_cs_n`` also feeds a core synchronizer, and a second launch on the falling edge of SCK with no
+board delay bounds the path from its pad to that synchronizer by one core period.
 
 Layout flow constraints
 -----------------------
