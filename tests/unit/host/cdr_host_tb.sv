@@ -1200,13 +1200,13 @@ module cdr_host_tb;
   // Lock rule
   // The stand-ins take the chip's cycle counts at N = 2,048 and two lanes for the step that a landing
   // could start, so the delays that the sweeps print are the chip's. The symbol period stays short. A decode
-  // without early stop takes 3,939 cycles an iteration plus 153 in the decoder's unit bench, so 78,933 at 20
-  // iterations and 248,310 at 63.
+  // without early stop takes 3,939 cycles an iteration plus 133 from start to done, so 78,913 at 20 iterations
+  // and 248,290 at 63.
   localparam int CHIP_FFT_CYCLES = 22536;
   localparam int CHIP_SEARCH_CYCLES = 133150;
   localparam int CHIP_LOAD_CYCLES = 80518;
-  localparam int CHIP_DECODE_CYCLES = 78933;
-  localparam int CHIP_DECODE_63_CYCLES = 248310;
+  localparam int CHIP_DECODE_CYCLES = 78913;
+  localparam int CHIP_DECODE_63_CYCLES = 248290;
   localparam int CAPTURE_SYNC_CYCLES = 2;
 
   int   landing_latency = 0;

@@ -127,6 +127,7 @@ module tb_ldpc;
         int          wrong_words;
         int          wrong_bits;
         longint      start_cycle;
+        longint      done_cycle;
         longint      start_decode;
         longint      start_hits;
         longint      start_stalls;
@@ -198,6 +199,7 @@ module tb_ldpc;
                 return;
             end
         end
+        done_cycle = cycle_count;
         check(!busy, {name, ": idle with done"});
 
         // results
@@ -233,7 +235,7 @@ module tb_ldpc;
         total_pending_holds += pending_holds - start_pending;
         total_exit_holds += exit_holds - start_exit;
         $display("case %-20s iterations %2d parity_ok %0d crc_ok %0d sic_word %08x cycles %0d per_iteration %0d",
-                 name, res_iterations, res_parity_ok, res_crc_ok, res_sic_word, cycle_count - start_cycle,
+                 name, res_iterations, res_parity_ok, res_crc_ok, res_sic_word, done_cycle - start_cycle,
                  (decode_cycles - start_decode) / longint'(res_iterations));
         $display("     forwards %0d, idle port cycles %0d, holds for a word not yet final %0d, %s %0d",
                  forward_hits - start_hits, stall_cycles - start_stalls, pending_holds - start_pending,
