@@ -387,6 +387,18 @@ reach the stage that gives the figure.
      - 0 in sign-off's routing check; kit DRC clean with the extra rules
      - 835,147 (56.76%)
      - :doc:`r35_record_signoff_2_2`
+   * - r36
+     - d5743ff
+     - RTL simulation only: a step's, a raw capture's and a seek's timing from the SCK edge, the
+       decoder's start-to-done time, an ADC reset late in a seek, the first frame after ``rst_n`` and
+       the rotator's arithmetic, for the documents; LDPC and host unit benches
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`r36_document_figures`
    * - r37
      - 778cbf1 and the working tree after it
      - release 2.2's layout rebuilt; two partial sign-off runs (timing), before and after the
