@@ -463,9 +463,9 @@ it was reproduced with the host unit bench on that RTL (commit ee0c464, whose RT
      - 2.0 RTL: ``lock_rule_symbol`` fails at offsets -2 to +1 in each state, with the result
        22,543 to 22,609 cycles after the landing. ``lock_rule_fft`` fails at -3 to 0, 133,157 to
        133,160 cycles behind a beacon search and 80,565 to 80,568 behind an SIC load.
-       ``lock_rule_decode`` fails at -3 to +16, 78,940 to 78,959 cycles, and the seek that stops
-       itself decodes first and ends 78,952 cycles after its lock fell. ``lock_rule_pairs`` fails
-       where a blocked step leaves a symbol held.
+       ``lock_rule_decode`` fails at -3 to +16, 78,920 to 78,939 cycles, and the seek that stops
+       itself decodes first and ends 78,933 cycles after the stop (both with ``q1.patch``, run
+       r36). ``lock_rule_pairs`` fails where a blocked step leaves a symbol held.
        2.1 RTL: all four pass, the result 9 cycles after the landing with no step under way and
        2 to 8 cycles after the step's end otherwise. With ``q1.patch`` all four fail again in the
        review script. The top-level bench passes its nine runs on 2.1 and passed them on 2.0 in run
@@ -529,9 +529,9 @@ out in the release run of 2.1, run r28, which gives the results of S1, S2 and S5
        cycle counts of the unit sections at N = 2,048 and two lanes
      - Run r26 on 2.0's RTL: one FFT 22,543 to 22,546 cycles after the landing (0.216 ms), or up
        to 22,609 with a pilot FFT's accumulation; a beacon search 133,157 to 133,160 cycles
-       (1.275 ms); an SIC load 80,565 to 80,568 (0.771 ms); the decode 78,940 to 78,959
-       (0.756 ms). The corrected plan's bound of about 0.9 ms holds at four lanes, but the chip's
-       two lanes make a late beacon search 1.27 ms.
+       (1.275 ms); an SIC load 80,565 to 80,568 (0.771 ms); the decode 78,920 to 78,939
+       (0.756 ms, with ``q1.patch`` in run r36). The corrected plan's bound of about 0.9 ms holds
+       at four lanes, but the chip's two lanes make a late beacon search 1.27 ms.
    * - S4
      - Only the FFT start was to be swept, so a late second step and a late decode were untested,
        and the locked top-level bench passes on 2.0 and 2.1 alike, so sign-off would never see a
@@ -610,8 +610,8 @@ carries the fix of U1 in metal and corrects the documents and a test stand-in fo
      - The lock rule's host runs with the corrected stand-in, including a self-stop case at 20 and
        63 iterations, and sign-off's fault ``q1_lock_rule``
      - With only the stand-in corrected, the old expectation fails (``lock_rule_decode``, 3 of 440).
-       With the new case all 13 host runs pass, and the result word comes 78,953 cycles after the
-       stop at 20 iterations and 248,330 at 63 (run r31). ``q1.patch`` still fails all four lock
+       With the new case all 13 host runs pass, and the result word comes 78,933 cycles after the
+       stop at 20 iterations and 248,310 at 63 (run r36). ``q1.patch`` still fails all four lock
        rule runs.
 
 Two points were noted and not counted as faults. With every equalized value saturated, MER reads 255

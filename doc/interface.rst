@@ -149,6 +149,8 @@ of the frame is discarded. A read frame may stop at any bit.
      - at least 200 ns
    * - ``spi_cs_n`` falling to the first rising ``spi_sck`` edge
      - at least 100 ns
+   * - ``rst_n`` rising to ``spi_cs_n`` falling for the first frame (``spi_cs_n`` high until then)
+     - at least 100 ns
    * - last rising ``spi_sck`` edge to ``spi_cs_n`` rising
      - no minimum, ``spi_sck`` must be low again when ``spi_cs_n`` rises
    * - ``spi_mosi`` input delay
@@ -291,8 +293,8 @@ The correlator lane count in CAPABILITY is set when the chip is built. The meani
 thresholds in ACQ_CFG and CORR_CFG and of the result registers 0x010 to 0x018 is given in the
 sections of the specification for the units that use them. The result registers show the outputs
 of those units directly. A unit holds its results from the end of its operation until its next
-start. The datapath reset clears them to 0, except the spectrum mode, which it sets to 7 (no
-decision).
+start, and they may change while it runs. The datapath reset clears them to 0, except the spectrum
+mode, which it sets to 7 (no decision).
 
 MER reads 255 (63.75 dB) with valid set when every equalized value of the SIC symbols saturates
 in the SIC loader (at +/-32,767), because the estimate's error power is then 0. You would take that
@@ -443,16 +445,18 @@ therefore lets the decode that still waits for that load's writes start, as in r
 decode reads only the decoder's own memories, which the last load has filled, so it decodes a
 complete load. LDPC_RESULT and SIC_WORD then hold its results, and the found result word is written
 once it has ended, up to one decode at the configured max_iter after the stop. In the host unit run
-``lock_rule_decode`` of run r31, whose decoder stand-in takes the decoder's cycle counts without
-early stop, the result came 78,953 cycles (0.76 ms) after the stop at 20 iterations and 248,330
+``lock_rule_decode`` of run r36, whose decoder stand-in takes the decoder's cycle counts without
+early stop, the result came 78,933 cycles (0.76 ms) after the stop at 20 iterations and 248,310
 cycles (2.38 ms) at 63. This ending is not a loss of lock, so the 16-cycle time above does not
 apply to it. Earlier editions of this guide and release 2.1's notes said that the decode is
 dropped, which the chip does not do (finding U2 of the design review).
 
 An ADC reset after the last pilot symbol has been taken (states 6 to 8) does not change the result,
-because the seek no longer uses the capture front end. An ADC reset before lock (state 2) restarts
-the acquisition, and the seek ends on lock or at acq_limit x 1,024 cycles, counted from the start of
-the acquisition, as usual.
+because the seek no longer uses the capture front end. If the reset reaches the capture front end
+before the seek stops it, which a write that lands in state 6 at least 2 cycles before state 7 does,
+STATUS.locked, CAPTURE_RESULT and CFO read 0, and otherwise they keep their values (run r36). An
+ADC reset before lock (state 2) restarts the acquisition, and the seek ends on lock or at acq_limit
+x 1,024 cycles, counted from the start of the acquisition, as usual.
 
 .. list-table:: Result word
    :header-rows: 1
@@ -565,6 +569,12 @@ The peak workload ends when all three of its operations have ended. After an FFT
 accumulation the correlator is kept running for 63 more cycles to finish the accumulation, and
 after a SIC load the decoder and MER estimator are kept running for 15 more cycles to take the last
 values. Both delays are included before STATUS.busy falls.
+
+The unit starts 5 to 6 cycles after the rising SCK edge that samples the COMMAND word's last bit,
+and irq rises 4 cycles after the step ends, so irq follows that edge by the step's time plus 9 to
+10 cycles. The first sample of a raw capture is the first pair whose Q word is captured 7 or more
+cycles after that SCK edge, a pair captured 6 or fewer cycles after it is not taken, and irq rises
+30 to 31 cycles after the capture of the N-th pair's Q word (run r36).
 
 Interrupts
 ----------

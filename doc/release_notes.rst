@@ -66,8 +66,8 @@ follows.
 
 A seek that ends by itself (a symbol out of order) while the decode of its last SIC load waits
 still runs that decode, in release 2.1 as in 2.2: LDPC_RESULT and SIC_WORD then hold it, and the
-result word follows it, up to one decode at the configured iterations after the stop (78,953 cycles
-at 20 iterations and 248,330 at 63, run r31). Release 2.1's notes first said the opposite (finding
+result word follows it, up to one decode at the configured iterations after the stop (78,933 cycles
+at 20 iterations and 248,310 at 63, run r36). Release 2.1's notes first said the opposite (finding
 U2); the interface guide's "Loss of lock" is corrected.
 
 Known weaknesses
@@ -130,8 +130,8 @@ a seek that ends by itself (a symbol out of order) while the decode of its last 
 longer decodes. It still decodes, as in release 2.0, because stopping the capture front end leaves
 its lock set and the rule lets the waiting decode start. LDPC_RESULT and SIC_WORD then hold that
 decode, and the result word follows it, up to one decode at the configured iterations after the
-stop (78,953 cycles at 20 iterations and 248,330 at 63 in the host unit run ``lock_rule_decode``
-of run r31). This is finding U2 of the design review. The pads keep
+stop (78,933 cycles at 20 iterations and 248,310 at 63 in the host unit run ``lock_rule_decode``
+of run r36). This is finding U2 of the design review. The pads keep
 their count, sides, order, names, cells and supplies, and only their positions follow the larger
 die (``handoff/pad_list.csv``). Pins, registers, the bench and its vector files are those of
 release 2.0.

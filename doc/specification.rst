@@ -84,13 +84,13 @@ A seek runs in this order, under the control of ``cdr_sequencer``.
    ends with a result that says no station was found.
 
    The clear takes 1,024 core cycles, so acquisition starts 8 to 9 sample periods after the seek
-   command ends. A pair whose Q word is captured 1,025 or more core cycles after ``spi_cs_n`` rises
-   at the end of the seek command is taken; a pair whose Q word is captured 1,021 or fewer cycles
-   after it is not, and the first pair taken is sample 0 of the ring. Between those bounds the
-   phase of ``adc_clk`` to ``clk`` decides, as at any synchronizer. The peak index and every other
-   ring index of the capture results count from sample 0, so a host that needs the peak's position
-   in the ADC stream adds the number of pairs that it sent between the end of the command and
-   sample 0.
+   command. A pair whose Q word is captured 1,034 or more core cycles after the rising SCK edge
+   that samples the seek command's last bit is taken, and a pair whose Q word is captured 1,033 or
+   fewer cycles after that edge is not (run r36). The first pair taken is sample 0 of the ring.
+   Between those bounds the phases of ``spi_sck`` and ``adc_clk`` to ``clk`` decide, as at any
+   synchronizer. The peak index and every other ring index of the capture results count from
+   sample 0, so a host that needs the peak's position in the ADC stream adds the number of pairs
+   that it sent between that SCK edge and sample 0.
 #. After lock, the useful samples of each symbol are written into pair 0, pair 1, pair 0 and so on,
    with the cyclic prefix removed and in bit-reversed order.
 #. Each complete symbol is transformed in place and searched for the beacon, until a beacon is found
@@ -102,6 +102,10 @@ A seek runs in this order, under the control of ``cdr_sequencer``.
    transformed with pilot accumulation.
 #. The correlator decides the spectrum mode and sideband occupancy from the pilot power, capture
    stops, and the result word is written. The interrupt is raised.
+
+A symbol's FFT starts 3 cycles after its last sample is presented to the bank (cycle 23 of its
+sample schedule), a beacon search or SIC load 2 cycles after the FFT ends, and the decode 18
+cycles after the last SIC load ends, its 15 cycles of drain included.
 
 Once the capture front end has locked, only an ADC reset can take its lock away, because the reset
 restarts acquisition. The sequencer watches the lock while it waits for symbols (beacon search, SIC

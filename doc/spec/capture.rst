@@ -165,8 +165,12 @@ ADC word times 2^6 and z = phi[23:4]. When the two top bits of z differ, x and y
 complement) and bit 19 of z flips, so that the remaining angle lies within a quarter turn. Then 16
 micro-rotations follow, with shifts of 0 to 15 bits (arithmetic, rounding toward minus infinity)
 and the angle table round(atan(2^-i) / 2 pi x 2^20). Four gain steps multiply x and y by 1.25,
-0.96875, 1 + 2^-9 and 1 + 2^-10. With the micro-rotation gain of 1.64676 the overall gain is 2.0000
-within 1.6e-5.
+0.96875, 1 + 2^-9 and 1 + 2^-10. They follow the micro-rotations in that order as x + (x >> 2),
+x - (x >> 5), x + (x >> 9) and x + (x >> 10), and the same on y, with arithmetic shifts. A rotation
+step turns clockwise, to x + (y >> i) and y - (x >> i), when z >= 0, and a vectoring step when
+y >= 0, and otherwise counterclockwise. A clockwise step subtracts its angle from z in rotation and
+adds it in vectoring. With the micro-rotation gain of 1.64676 the overall gain is 2.0000 within
+1.6e-5.
 
 The output is (x + 8) >> 4 for the real part and the same for the imaginary part, which is the ADC
 word times 8, rounded half up. The largest magnitude of a 12-bit complex word is 2,896, so a part

@@ -398,9 +398,9 @@ Performance
 The bench (``make unit-ldpc``) measures 3,939 cycles per iteration, 15.4 cycles a layer against the
 12.25 that one read and one write of an average of 6.125 words need. The difference is the message
 read cycle before every layer, the cycles in which the queue is full before the layer's results
-are final, and the drain at the end of each iteration. A decode of twenty iterations takes 78,933
-cycles (0.76 ms) from start to done, the CRC pass included, well inside one 2,048-point symbol of
-262,144 cycles.
+are final, and the drain at the end of each iteration. A decode takes 3,939 x iterations + 133
+cycles from start to done, the CRC pass included, so 78,913 cycles (0.76 ms) at twenty iterations
+(run r36), well inside one 2,048-point symbol of 262,144 cycles.
 
 The decoder works best when the loader's LLRs have a mean magnitude of about 5 to 16. From about
 20 upward the 8-bit posteriors fill up near the decoding threshold, and at 40 and more the

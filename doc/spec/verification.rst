@@ -56,15 +56,17 @@ and Q words. That pair carries sample 0 of the vector stream, so the model sees 
 that the chip takes. Outside a planned stream the ADC sends zeros.
 
 A seek clears the pilot RAM before it starts acquisition, so its first sample comes 8 or 9 pairs
-after the planned one. The bench computes that number from the rule in the data flow of a seek: from
-the time at which ``spi_cs_n`` rose and the capture edge of each later Q word, it finds the first pair
-whose Q word is captured 1,025 or more core cycles after the command, and it fails the run if any
-pair's Q word falls between 1,021 and 1,025 cycles, where the rule leaves the outcome open. Its
-streams begin with noise, so the start moves only the ring index of the CP peak. The bench checks
-that index as exactly the model's less the computed number of pairs, and compares every other result
-exactly. The first two seeks plan their commands' last SCK edge 150 ns after the I word's capture
-edge, which gives 8 pairs; the third, which reaches beacon_limit, plans it 1,000 ns after that edge,
-which gives 9, and it checks the peak index, the CP metric and the CFO of its acquisition as well.
+after the planned one. The bench computes that number from the time at which ``spi_cs_n`` rose and
+the capture edge of each later Q word. It finds the first pair whose Q word is captured 1,025 or more
+core cycles after ``spi_cs_n`` rose, and it fails the run if any pair's Q word falls between 1,021
+and 1,025 cycles. Its frames raise ``spi_cs_n`` 100 ns (10.4 cycles) after the last SCK edge, so
+from that edge these bounds are 1,031.4 and 1,035.4 cycles, on either side of the rule's 1,033 and
+1,034 in the data flow of a seek. Its streams begin with noise, so the start moves only the ring
+index of the CP peak. The bench checks that index as exactly the model's less the computed number of
+pairs, and compares every other result exactly. The first two seeks plan their commands' last SCK
+edge 150 ns after the I word's capture edge, which gives 8 pairs; the third, which reaches
+beacon_limit, plans it 1,000 ns after that edge, which gives 9, and it checks the peak index, the CP
+metric and the CFO of its acquisition as well.
 
 The bounds of 1,021 and 1,025 cycles come from a sweep on the RTL: the seek run was repeated with
 ``+land_ns`` (the planned time of every seek command's last SCK edge after the I word's capture

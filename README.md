@@ -84,7 +84,7 @@ Open and known weaknesses:
   `tools/mutant_proofs` (7 of 7 on a copy with the patched RTL, as on 2.1's); the gate-level BIST runs without delays, and no ATPG patterns exist.
 * A seek that ends by itself while the decode of its last SIC load waits still runs that decode, so
   LDPC_RESULT and SIC_WORD hold it and the result word comes up to one decode at the configured
-  iterations later, 78,953 cycles at 20 and 248,330 at 63 in run r31 (interface guide, "Loss of
+  iterations later, 78,933 cycles at 20 and 248,310 at 63 in run r36 (interface guide, "Loss of
   lock"). This is release 2.0's behaviour, now documented.
 
 Release 2.2 is release 2.1's layout with the patch `eco/release_2_2.patch`, built and signed off by
