@@ -7,7 +7,7 @@ its results over SPI. These notes are for the teams that take the chip on: packa
 and the next design team.
 
 Every figure below names the run that gave it. The views described here are those of release 2.2's
-layout from the release run r34 (commit 500dab7, the release commit), built with ``make handoff-2.2``
+layout from the release run r38 (commit a9db079, the release commit), built with ``make handoff-2.2``
 (``handoff-repeat``, ``handoff-check``, ``handoff-check-cases`` and ``handoff-record`` on the ECO's
 final layout and that run's sign-off parasitics) and listed in ``handoff/manifest.txt``. Release 2.2
 is release 2.1's layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3
@@ -73,11 +73,16 @@ that you can rebuild the views and compare.
      - ``scripts/handoff_manifest.py``
 
 Netlists leave out the cells that carry no signal: bond pads, pad corners, pad fillers and row
-fill. Both netlists hold the same 48,199 instances in release 2.2 (r34), 1,608 of them spare
+fill. Both netlists hold the same 48,199 instances in release 2.2 (r34, r38), 1,608 of them spare
 cells, seven of which carry the fix. The board nets, which run from a port to its pad through the
 bond pad's own metal, have no routed wire and so no entry in the SPEF, and the 1,065 open outputs of
 the unused spare cells and the 28 of the freed cells that drive nothing drive no net at all. The
-consumer check counts all 1,132 among the drivers without parasitics (r34).
+consumer check counts all 1,132 among the drivers without parasitics (r34, r38).
+
+The ``func`` and ``bist`` SDC views time ``spi_mosi`` from the falling edge of ``spi_sck`` with the
+interface guide's 40 ns, and ``spi_cs_n`` from the rising edge. At 10 MHz the path from
+``spi_mosi`` to its first flip-flop has +5.900 ns of setup slack at the slow corner and +50.840 ns
+of hold slack at the fast corner (r38, ``make check-mosi-path``).
 
 Building and checking the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,7 +182,8 @@ model session writes. It checks first that the writer's arc is the one that this
 and fails otherwise. ``rst_n`` also reaches the input of the reset bypass multiplexer, which case
 analysis disables and no clock captures, but which the bound still times (up to 0.15 ns worse than
 its flip-flops). That budget is put on every bound arc of ``rst_n``, so a single clock's arc of
-``rst_n`` can read up to 1.01 ns pessimistic while the port as a whole agrees with flat timing.
+``rst_n`` can read pessimistic (by 1.721 ns for ``clk_adc`` at the slow corner in r38) while the port
+as a whole agrees with flat timing.
 
 The script also sets the ``voltage_map`` of IOVDD to the pad ring's supply in the kit's pad Liberty
 of the corner: 3.0, 3.3 and 3.6 V at the slow, typical and fast corners. VDD keeps the core voltage.
@@ -635,9 +641,10 @@ Known limits and open items
      - 46.04 mW, over the 45.0 mW goal, which sign-off's 37.96 mW meets
      - r34
 
-For release 2.2, sign-off passed every check on its release bars in r34
-(``runs/r34_release_signoff_2_2.rst``), with worst setup slack +0.749 ns and worst hold slack
-+0.083 ns, as for release 2.1 in r28. For release 1.1, sign-off passed every check in r16 (``runs/r16_eco_record_signoff.rst``) and on its
+For release 2.2, sign-off passed every check on its release bars in r38
+(``runs/r38_release_signoff_2_2.rst``), with the corrected SPI input delay, and before it in r34 on
+the same layout, with worst setup slack +0.749 ns and worst hold slack +0.083 ns, as for release 2.1
+in r28. For release 1.1, sign-off passed every check in r16 (``runs/r16_eco_record_signoff.rst``) and on its
 release bars in r17 (``runs/r17_release_signoff_1_1.rst``). Worst setup slack is +0.557 ns (the
 ``bist_fail`` output) and worst hold slack +0.048 ns. For release 1.0, r12 passed every check on its
 release bars, with worst setup slack +0.827 ns and worst hold slack +0.049 ns. The metal density of the core, open after r11, closed with the core fill: no window of

@@ -16,6 +16,14 @@ clone of the same commit also gave SIGNOFF PASS, built the same final DEF and ne
 same recorded figures. Figures below come from run r34 and the edit list of run r32 unless another
 run is named.
 
+Commit a9db079 corrects the constraints of release 2.2 and was signed off again by the release run
+r38, with every own check passing. ``spi_mosi``'s input delays of 40 ns and 0 ns now count from the
+falling SCK edge that launches the bit, as the interface guide states. Before, they counted from the
+rising edge, which made the setup check 50 ns too loose. The layout is unchanged (the same final
+DEF and netlist as r34). At 10 MHz the MOSI path has +5.900 ns of setup slack at the slow corner and
++50.840 ns of hold slack at the fast corner (r38). The hand-off SDC views of r34 carry the old
+reference, and those built from r38 the corrected one, so take the SDC from the views of r38.
+
 What changed
 ~~~~~~~~~~~~
 

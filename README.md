@@ -20,13 +20,30 @@ seven spare cells that it took. `doc/images/eco_region_2_2.png` shows that regio
 
 | Release | Commit | Sign-off | What it is |
 |---|---|---|---|
-| 2.2 | 500dab7 (runs r34, r35) | **SIGNOFF PASS** on the release bars, run r34, with the locked files compared and every own check passing; recording run r35 also SIGNOFF PASS, with the extra DRC rules and every own check passing | release 2.1's routed layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3 alone (U1), with seven spare cells; the guide and a test stand-in corrected for U2 |
+| 2.2 | a9db079 (run r38); first signed off at 500dab7 (runs r34, r35) | **SIGNOFF PASS** on the release bars, run r38, with the locked files compared and every own check passing, the MOSI path check among them; r34 and recording run r35 also SIGNOFF PASS on 500dab7 | release 2.1's routed layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3 alone (U1), with seven spare cells; the guide and a test stand-in corrected for U2; since a9db079, `spi_mosi` timed from the falling SCK edge that launches it |
 | 2.1 | e526d16 (runs r28, r29) | **SIGNOFF PASS** on the release bars, run r28, with the locked files compared and every own check passing; recording run r29 also SIGNOFF PASS, with the extra DRC rules | release 2.0 with the sequencer's lock rule (Q1) and 67 spare cell clusters, on an outline set again at its RTL freeze |
 | 2.0 | 52690b0 (runs r24, r25) | **SIGNOFF PASS** on the release bars, run r25, every own check passing; recording run r24 also SIGNOFF PASS | register clock gating and `scan_out` held low outside scan mode, on an outline set again at its RTL freeze |
 | 1.1 | 56c2b7f | **SIGNOFF PASS** on the release bars, run r17; recording run r16 also SIGNOFF PASS | release 1.0's routed layout with a functional ECO that fixes P1 and P2 |
 | 1.0 | ea9c6ea | **SIGNOFF PASS** on the release bars, run r12; recording run r13 | the first release; has the known faults P1 and P2 |
 
-**Release 2.2 is commit 500dab7.** Run r34 built it from a clean clone of that commit with an empty
+**Release 2.2 is commit a9db079, signed off by run r38.** It is the layout of 500dab7 with corrected
+constraints: `spi_mosi`'s 40 ns and 0 ns input delays count from the falling edge of SCK that
+launches the bit, as the interface guide states, where 500dab7 counted them from the rising edge.
+Run r38 built a9db079 from a clean clone with an empty build folder and the locked files beside it,
+by one `make signoff SIGNOFF_FLAGS=--release`, and gave **SIGNOFF PASS** on the release bars with
+every own check passing. It rebuilt release 2.1 equal to run r28 and the ECO's final DEF and
+netlist equal to r34's (9325b69c, 69f5e0d2), so no layout changed and no ECO was needed. At 10 MHz
+the MOSI path's setup slack is +5.900 ns at the slow corner and its hold slack +50.840 ns at the
+fast corner, where the old reference gave +55.900 and +0.840 ns (`make check-mosi-path`, runs r37
+and r38). Release 2.1's layout is rebuilt from the constraints that built it, kept in
+`constraints/release_2_1`, because with the corrected ones synthesis and layout would no longer
+give 2.1's hashes; sign-off, the own checks and the hand-off views read the corrected constraints,
+and the hand-off views were built again from r38 (`runs/r38_release_signoff_2_2.rst`). The figures
+below come from r34 where r38 gave the same. The commits after a9db079 change documents, run
+records, and the printed decode time and decode stand-in of two unit benches (run r36); none
+changes the design, the constraints or the layout flow.
+
+Run r34 built 500dab7 from a clean clone of that commit with an empty
 build folder and the locked files beside the clone, by one `make signoff SIGNOFF_FLAGS=--release`:
 release 2.1 rebuilt and found equal to run r28's final DEF and netlist, the ECO built on it, and
 **SIGNOFF PASS** on the release bars of `signoff/cdr_seek_2_2.toml` with `lock` compared (15 of 15
@@ -39,9 +56,7 @@ gave **SIGNOFF PASS** with every own check passing, built the same final DEF and
 unchanged (`runs/r35_record_signoff_2_2.rst`). U1's payload cases fail on 2.1's RTL and pass on 2.2's (run r30), and
 pass on 2.2's final netlist and fail on 2.1's (`make check-sic-netlist`, on r34's netlist). The masks
 that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4; every other mask of release 2.1
-is reused (`doc/release_notes.rst`). The commits after 500dab7 add the run records, hand-off views,
-pictures and documents, add the netlist check of U1's cases to the own checks, and give the 2.2
-hand-off target its parasitics folder; they change neither the design nor the layout flow.
+is reused (`doc/release_notes.rst`).
 
 Closed in release 2.2: SIC_WORD holds payload bits 0 to 31 in transmission order (U1), with 37 LDPC
 unit cases of known payloads that fail on 2.1's RTL and pass on the patch (run r30), the vector files
@@ -55,10 +70,26 @@ and the six layers above Metal4; the wiring of every other net, the mask-by-mask
 GDS and the strict antenna deck as own checks; the guide, the README and 2.1's notes saying what a
 seek that ends by itself does (U2), with the host bench's stand-in corrected and a self-stop case at
 20 and 63 iterations (run r31); the correlator's two lanes in the specification and MER's reading at
-saturation in the guide.
+saturation in the guide. Since a9db079: `spi_mosi` timed from the falling SCK edge in every func and
+bist SDC that sign-off, the own checks and the hand-off views read, with an own check of that path
+that failed on the old constraints and passes now (runs r37, r38), and no ECO needed. After it, the
+specification and the interface guide give what the RTL does, measured in run r36: the decode's
+3,939 x iterations + 133 cycles from start to done (78,913 at twenty, as the LDPC unit bench now
+prints), a seek's sample 0 from the SCK edge of the command, when a step's unit starts and `irq`
+rises, a raw capture's first sample, the steps inside a seek, the capture results after a late ADC
+reset, the first frame after `rst_n`, the rotator's arithmetic, and the `scan_shift` output delay
+and the `spi_cs_n` crossing in the constraints section.
 
 Open and known weaknesses:
 
+* Release 2.1's layout is still built from `constraints/release_2_1`, which times `spi_mosi` from
+  the rising SCK edge, because the frozen base must keep its hashes. Six delay cells that its hold
+  repair put behind the `spi_mosi` pad (3.8 ns at the slow corner) are no longer needed for hold and
+  stay, since the layout is frozen; the path still meets 10 MHz with +5.900 ns (r38).
+* The interface guide says that a written word lands 4 to 5 cycles after the SCK edge of its last
+  bit; run r36 saw the register change 3 to 4 cycles after that edge and other logic see it 4 to 5
+  cycles after. The sentence was left as it is. Run r36's seek-step gaps and ADC-reset boundary come
+  from one station case at N = 512, and its figures are the RTL's, with no gate-level run.
 * The equivalence checker's two-step proof, an own check of release 2.1, needs the synthesis that made
   the layout, which the ECO's netlist no longer matches; a two-step and a one-step job on 2.2 both
   ended undecided, so 2.2's equivalence rests on sign-off's `equiv` and `rtl` checks.
@@ -106,9 +137,10 @@ those of the patched copy.
 | Beacon search lane-cycles at most 280,000 | 133,150 cycles at two lanes, 266,300 lane-cycles | r34 |
 | Sign-off size ceiling 62,000 cells | 39,971 synthesized cells (fresh synthesis of the patched RTL), 38,280 logic cells | r34 |
 | Die within the locked bound of 6,885,796 um2 | 2,624.08 um square (6,885,796 um2), 1,894.08 um core, 56.76% routed, release 2.1's outline | r34 |
-| Setup in every mode at every corner | worst +0.749 ns (func and bist, slow) | r34 |
+| Setup in every mode at every corner | worst +0.749 ns (func and bist, slow) | r34, r38 |
+| SPI data input, 40 ns after the falling SCK edge, sampled on the next rising edge at 10 MHz | `spi_mosi` to `u_core.u_spi.request_data[0]`: setup +5.900 ns (slow), hold +50.840 ns (fast), in func and bist | r38 (`make check-mosi-path`) |
 | Clock gate enables within 7.8 ns of the launching edge at the slow corner | latest 6.833 ns of 651 gates on the core clock; gating setup +1.773 ns, hold +0.285 ns in every mode and corner | r34 (gate slack report) |
-| Hold in every mode at every corner | worst +0.083 ns (fast corner) | r34 |
+| Hold in every mode at every corner | worst +0.083 ns (fast corner) | r34, r38 |
 | Static IR drop at most 2% per rail at 1.25 times the workload's power | 0.305% at 1.25 times 37.96 mW | r34 |
 | Supply current density within 70% of the LEF limit at 1.25 times that power | worst 28.5% of that share; worst via 51.0% read per um2 of cut | r34 |
 | DRC and LVS on the final GDS with seal ring and fill | clean with the main deck and density rules (r34) and with the extra rules (r35); LVS 26 of 26 | r34, r35 |
@@ -132,7 +164,8 @@ to a scratch folder if you like.
 | `make synth` | the core's synthesis with register clock gating, then the chip's |
 | `make flow` | synthesis, floorplan, scan, power grid, placement with the spare cells, and repair, with the placed picture, the floorplan check and the spare cell check with its planted faults |
 | `make final` | the flow on to clock trees, routing, the ECO stage and the GDS with seal ring and fill |
-| `make signoff` | release 2.2: release 2.1 built to its GDS and checked against run r28, the ECO built on it, the whole sign-off of `signoff/cdr_seek_2_2.toml`, and the own checks on the ECO's netlist and DEF (scan shift, four-state reset, the spare cells with the used ones listed and their planted faults, IR drop and current density at 1.25 times the workload's power, utilization, clock trees, multiplier proof, gate-level BIST of each memory, the pad list and its cases, against release 1.1's columns and against 2.1's whole list, every other net's wiring, the GDS mask by mask, the strict antenna deck, each with its planted cases); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that file |
+| `make signoff` | release 2.2: release 2.1 built to its GDS and checked against run r28, the ECO built on it, the whole sign-off of `signoff/cdr_seek_2_2.toml`, and the own checks on the ECO's netlist and DEF (scan shift, four-state reset, the spare cells with the used ones listed and their planted faults, IR drop and current density at 1.25 times the workload's power, utilization, clock trees, multiplier proof, gate-level BIST of each memory, the pad list and its cases, against release 1.1's columns and against 2.1's whole list, every other net's wiring, the GDS mask by mask, the strict antenna deck, the MOSI path from its pin, each with its planted cases); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that file |
+| `make check-mosi-path check-mosi-path-cases` | the path from `spi_mosi` to its first flip-flop in func and bist at the slow and fast corners, from the parasitics of `build/signoff/eco`, which fails unless it starts on the falling SCK edge with the limits' 40 ns and meets setup and hold, and its two planted references |
 | `make signoff-2.1` | release 2.1's own sign-off with `signoff/cdr_seek.toml` and its own checks |
 | `make eco-plan eco-estimate eco-final eco-gds` | release 2.2's edit list, its timing estimate on a release 2.1 sign-off run's extraction (`ESTIMATE_PARASITICS`), the routed ECO and its GDS |
 | `make unit-ldpc-2-2 unit-ldpc-2-2-on-2-1 check-vectors-2-2` | the patched LDPC unit bench on the patched RTL and on 2.1's, and the field comparison of the regenerated vector files |
