@@ -8,8 +8,12 @@ seven spare cells and routes the touched nets again on Metal1 to Metal4. The mas
 Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Via4, Metal5, TopVia1, TopMetal1, TopVia2,
 TopMetal2 and every base layer stay, fill included.
 
-Release 2.1 stays as it was signed off. ``rtl/``, ``model/``, ``tb/``, ``tests/``, the flow scripts
-and ``signoff/cdr_seek.toml`` still build it, and ``make signoff-2.1`` still signs it off. The RTL,
+Release 2.1 stays as it was signed off. ``rtl/``, ``model/``, ``tb/``, ``tests/``, the flow scripts,
+the constraints in ``constraints/release_2_1`` and ``signoff/cdr_seek.toml`` still build it, and
+``make signoff-2.1`` still signs it off. Its synthesis and layout stages read those constraints,
+which time ``spi_mosi`` from the rising SCK edge as release 2.1 did, so that its layout keeps its
+hashes. Sign-off of both releases and the hand-off views read the corrected ones in
+``constraints/``. The RTL,
 model, vector files and LDPC unit bench of release 2.2 are ``eco/release_2_2.patch``, which make
 applies to a copy in ``build/eco/src``. The bench code stays at its locked paths and reads the copy's
 vector files through ``+cases``.
