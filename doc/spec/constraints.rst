@@ -167,8 +167,10 @@ flip-flop and would not meet the 20 ns budget of the scan outputs.
 
 The host changes ``spi_mosi`` after the falling edge of SCK, so its input delay counts from that
 edge. At 10 MHz the data reaches the pin 10 ns before the rising edge that samples it, which leaves
-10 ns for the input pad, the wire and the setup of the first SPI flip-flop. ``spi_cs_n`` falls at
-least 100 ns before the first rising edge, so its 40 ns count from the rising edge.
+10 ns for the input pad, the wire and the setup of the first SPI flip-flop. Release 2.2 meets it
+with 5.900 ns of setup slack at the slow corner and 50.840 ns of hold slack at the fast corner (run
+r38). ``spi_cs_n`` falls at least 100 ns before the first rising edge, so its 40 ns count from the
+rising edge.
 
 The MISO path starts on the falling edge of SCK and must meet the host's rising edge 35 ns before the
 next period ends, which leaves 15 ns for input pad, clock tree, clock-to-output and the 10 pF output
