@@ -82,3 +82,7 @@ the corrected input delay. Not run here: the kit's extra DRC rules (run r35 ran 
 GDS layout), and the typical corner in the MOSI path check. The commits after a9db079 change the
 documents, run records and two unit benches' printed figures and stand-ins, and none of the
 design, the constraints or the flow.
+
+After those commits, a partial sign-off at 2b44893 (``--only design,bench,faults``, in the working
+build) passed all three: design 14 of 14, bench 15 of 15, faults 23 of 23, with the regenerated
+patch and the corrected unit benches.
