@@ -157,7 +157,8 @@ Rotator
 The rotator turns sample n by the phase -2 pi phi(n), where phi is a 24-bit accumulator in units of
 2^-24 cycle. It starts at 0 for the first sample after every start or restart and advances once a
 sample by ``cfg_freq`` x 256 + ``res_cfo``. A signal at +f cycles per sample thus leaves the rotator
-at f - (``cfg_freq`` / 2^16) cycles per sample. ``res_cfo`` is 0 until lock, so it acts from the
+at f - (``cfg_freq`` / 2^16) cycles per sample. ``res_cfo`` is 0 until lock, and because the phase
+of each sample is formed when the sample before it starts its rotation, it acts from the second
 sample after the lock sample on.
 
 The CORDIC works on 20-bit x and y and a 20-bit angle z in units of 2^-20 cycle. Its inputs are the
