@@ -4,25 +4,23 @@ Release notes
 Version 2.2
 -----------
 
-Version 2.2 of the CDR seek chip is commit 500dab7, release 2.1's routed layout with SIC_WORD's
-load order fixed in metal and via layers alone (finding U1 of the design review). Every cell, its
-place and orientation, and every filler cell are those of release 2.1, so 2.1's base masks are
-reused. Its sign-off configuration is ``signoff/cdr_seek_2_2.toml``, and ``doc/eco.rst`` describes
-how it is built. Run r34 rebuilt it from a clean clone of that commit with an empty build folder and
-the locked files beside it (``make signoff SIGNOFF_FLAGS=--release``) and gave SIGNOFF PASS on
-sign-off's release bars, with the locked files compared, nothing on the pending list and every own
-check passing. The recording run r35 (``--record``, with the kit's extra DRC rules) from a clean
-clone of the same commit also gave SIGNOFF PASS, built the same final DEF and netlist and wrote the
-same recorded figures. Figures below come from run r34 and the edit list of run r32 unless another
-run is named.
+Version 2.2 of the CDR seek chip is commit a9db079: release 2.1's routed layout with SIC_WORD's
+load order fixed in metal and via layers alone (finding U1 of the design review, commit 500dab7).
+Every cell, its place and orientation, and every filler cell are those of release 2.1, so 2.1's base
+masks are reused. Its sign-off configuration is ``signoff/cdr_seek_2_2.toml``, and ``doc/eco.rst``
+describes how it is built. Run r38 rebuilt it from a clean clone of a9db079 with an empty build
+folder and the locked files beside it (``make signoff SIGNOFF_FLAGS=--release``) and gave SIGNOFF
+PASS on sign-off's release bars, with the locked files compared, nothing on the pending list and
+every own check passing. It built the same final DEF and netlist as runs r34 (release bars) and r35
+(``--record``, with the kit's extra DRC rules), which both gave SIGNOFF PASS on 500dab7. Figures
+below come from run r34 and the edit list of run r32 unless another run is named.
 
-Commit a9db079 corrects the constraints of release 2.2 and was signed off again by the release run
-r38, with every own check passing. ``spi_mosi``'s input delays of 40 ns and 0 ns now count from the
-falling SCK edge that launches the bit, as the interface guide states. Before, they counted from the
-rising edge, which made the setup check 50 ns too loose. The layout is unchanged (the same final
-DEF and netlist as r34). At 10 MHz the MOSI path has +5.900 ns of setup slack at the slow corner and
-+50.840 ns of hold slack at the fast corner (r38). The hand-off SDC views of r34 carry the old
-reference, and those built from r38 the corrected one, so take the SDC from the views of r38.
+a9db079 keeps 500dab7's layout and corrects its constraints. ``spi_mosi``'s input delays of 40 ns
+and 0 ns count from the falling SCK edge that launches the bit, as the interface guide states;
+500dab7 counted them from the rising edge, which made the setup check 50 ns too loose. At 10 MHz the MOSI
+path has +5.900 ns of setup slack at the slow corner and +50.840 ns of hold slack at the fast corner
+(r38). The hand-off SDC views of r34 carry the old reference, and those built from r38 the corrected
+one, so take the SDC from the views of r38.
 
 What changed
 ~~~~~~~~~~~~
