@@ -181,12 +181,29 @@ $(ECO)/trim/trimmed.def: $(ECO)/edit/edit.def $(ECO)/plan/trim.txt scripts/trim_
 $(ECO)/trim/route_nets.txt: $(ECO)/trim/trimmed.def
 
 # Splice the new wiring into the patched DEF
-$(ECO_FINAL)/final.def: $(ECO)/route/scratch.def $(ECO)/trim/trimmed.def scripts/splice_def.py eco/released_nets.txt
+$(ECO_FINAL)/spliced.def: $(ECO)/route/scratch.def $(ECO)/trim/trimmed.def scripts/splice_def.py eco/released_nets.txt
 	mkdir -p $(@D)
 	python3 scripts/splice_def.py --base $(ECO)/trim/trimmed.def --routed $(ECO)/route/scratch.def \
 		--nets $(ECO)/trim/route_nets.txt --nets eco/released_nets.txt --output $@.new
 	cat $(ECO)/trim/route_nets.txt $(ECO)/plan/trim.txt $(ECO)/plan/removed_nets.txt eco/released_nets.txt \
 		| grep -v '^#' | cut -d' ' -f1 | sort -u > $(ECO_FINAL)/changed_nets.txt
+	mv $@.new $@
+$(ECO_FINAL)/changed_nets.txt: $(ECO_FINAL)/spliced.def
+
+# Open the supply ring's TopMetal2 gap
+# TopMetal2 lines wider than 5 um keep 5 um apart over a parallel run of more than 50 um (the kit's rule TM2.bR).
+# Release 2.1's ring sides on TopMetal2 lie 3 um apart, so each is narrowed from 9 to 8 um on the side of the gap
+# and its vias keep their place. The same edit of release 2.1's DEF is the start of the wiring comparison.
+ECO_RING_LAYER := TopMetal2
+ECO_RING_GAP := 5.0
+$(ECO_FINAL)/final.def: $(ECO_FINAL)/spliced.def scripts/ring_gap.py
+	python3 scripts/ring_gap.py --def $< --layer $(ECO_RING_LAYER) --gap $(ECO_RING_GAP) --output $@.new \
+		| tee $(ECO_FINAL)/ring_gap.txt; test $${PIPESTATUS[0]} -eq 0
+	mv $@.new $@
+$(ECO)/ring/start.def: $(FINAL)/final.def scripts/ring_gap.py
+	mkdir -p $(@D)
+	python3 scripts/ring_gap.py --def $< --layer $(ECO_RING_LAYER) --gap $(ECO_RING_GAP) --output $@.new \
+		> $(ECO)/ring/log.txt || { cat $(ECO)/ring/log.txt; exit 1; }
 	mv $@.new $@
 $(ECO_FINAL)/final.v: $(ECO)/edit/edit.v
 	mkdir -p $(@D)
@@ -302,7 +319,7 @@ ECO_OWN_CHECKS := check-scan check-reset-x check-current check-ir check-utilizat
 	check-multipliers bist-gate pad-list check-pad-list-cases check-pad-list check-pad-list-2-1 check-spares-2-2 \
 	check-spares-2-2-cases check-wiring check-wiring-cases check-masks check-masks-cases check-antenna-strict \
 	check-antenna-strict-cases check-sic-netlist check-sic-netlist-2-1 check-sic-netlist-bad check-mosi-path \
-	check-mosi-path-cases
+	check-mosi-path-cases check-tm2-space check-tm2-space-cases check-tm2-space-2-1
 ECO_CHECK_SETTINGS := CHECKS_NETLIST=$(ECO_FINAL)/final.v CHECKS_DEF=$(ECO_FINAL)/final.def CHECKS_CTS_DEF=$(ECO_FINAL)/final.def \
 	CHECKS_SIGNOFF=$(ECO_SIGNOFF) CHECKS_SIGNOFF_DEF=$(ECO_FINAL)/final.def NETLIST=$(ECO_FINAL)/final.v \
 	EQ_NETLIST=$(ECO_FINAL)/final.v EQ_DIR=$(ECO)/equivalence EQ_CORE_RTL="$(ECO_CORE_RTL)" EQ_CORE_NETLIST=$(ECO_CORE_NETLIST) \
@@ -373,7 +390,8 @@ signoff-quick-2-2: eco-src
 	signoff run signoff/cdr_seek_2_2.toml --only lock,design,bench,coverage --out build/signoff/quick_2_2
 
 ci: check-vectors check-cases bist-rtl $(UNIT_TARGETS) signoff-quick flow equivalence early \
-	eco-src unit-ldpc-2-2 unit-ldpc-2-2-on-2-1 check-vectors-2-2 check-vectors-2-2-cases signoff-quick-2-2
+	eco-src unit-ldpc-2-2 unit-ldpc-2-2-on-2-1 check-vectors-2-2 check-vectors-2-2-cases signoff-quick-2-2 \
+	check-tm2-space-cases
 
 clean-flow:
 	rm -rf $(BUILD)

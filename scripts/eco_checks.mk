@@ -5,12 +5,25 @@ ECO_CHECKS_DIR ?= build/eco_checks
 .PHONY: check-wiring check-wiring-cases check-antenna-strict check-antenna-strict-cases
 
 # Wiring of every net that the ECO must not touch
+# The ECO's DEF is compared with release 2.1's DEF after the same opening of the ring's TopMetal2 gap, and must
+# pass. Compared with release 2.1's DEF as it is, it must fail on the supply nets VDD and VSS alone, so the ring
+# edit is the only change to the supply wiring.
 WIRING_START ?= build/flow/final/final.def
+WIRING_RING_START ?= build/eco/ring/start.def
 WIRING_FINAL ?= build/eco/final/final.def
 WIRING_ALLOWED ?= build/eco/final/changed_nets.txt
+WIRING_DIR := $(ECO_CHECKS_DIR)/wiring
 
-check-wiring:
-	python3 scripts/compare_wiring.py --start $(WIRING_START) --final $(WIRING_FINAL) --allowed $(WIRING_ALLOWED)
+check-wiring: $(WIRING_RING_START)
+	mkdir -p $(WIRING_DIR)
+	python3 scripts/compare_wiring.py --start $(WIRING_RING_START) --final $(WIRING_FINAL) --allowed $(WIRING_ALLOWED)
+	python3 scripts/compare_wiring.py --start $(WIRING_START) --final $(WIRING_FINAL) --allowed $(WIRING_ALLOWED) \
+		> $(WIRING_DIR)/unedited.txt; status=$$?; \
+		grep -E '^FAIL  net ' $(WIRING_DIR)/unedited.txt; \
+		test $$status -eq 1 && test "$$(grep '^FAIL  ' $(WIRING_DIR)/unedited.txt | cut -d: -f1 | sort | tr '\n' ' ')" \
+			= "FAIL  net VDD FAIL  net VSS FAIL  nets " \
+			|| { echo "FAIL  the ECO's supply wiring differs from release 2.1's by more than the ring edit"; exit 1; }
+	echo "wiring: against release 2.1's DEF as it is, only VDD and VSS differ, as the ring edit makes them"
 
 # Bad cases of the wiring comparison
 # Each planted DEF must fail on the one item that it breaks. The start DEF compared with itself must pass, and so
@@ -120,11 +133,11 @@ check-antenna-strict-cases: $(ANTENNA_CASES_DIR)/strict.drc
 		|| { echo "antenna cases: a planted ratio was not named as over the limit"; exit 1; }
 
 # Masks that the ECO changes
-# Only Metal1 to Metal4 and Via1 to Via3 may differ from the start GDS, fill included, so every other mask of
-# the release is reused.
+# Only Metal1 to Metal4 and Via1 to Via3, where the touched nets are routed, and TopMetal2, where the ring's gap
+# is opened, may differ from the start GDS, fill included, so every other mask of the release is reused.
 MASKS_START ?= build/flow/final/final.gds
 MASKS_FINAL ?= build/eco/final/final.gds
-MASKS_MAY_CHANGE := 8 19 10 29 30 49 50
+MASKS_MAY_CHANGE := 8 19 10 29 30 49 50 134
 
 .PHONY: check-masks
 check-masks:
@@ -146,3 +159,42 @@ check-masks-cases:
 		&& grep -q '^FAIL     126/0' $(MASKS_CASES_DIR)/report.txt && grep -q '^changes  30/0' $(MASKS_CASES_DIR)/report.txt \
 		|| { echo "mask case: not failed on TopMetal1 alone"; exit 1; }
 	echo "mask case: failed on TopMetal1 alone, as it must"
+
+# Space beside wide TopMetal2 lines
+# The kit's rule TM2.bR, measured by an own script, since the kit's deck as installed gives no marker even on two
+# 9 um lines 3 um apart over 100 um (the case wide_close below). The ECO's GDS must pass.
+TM2_SPACE_GDS ?= build/eco/final/final.gds
+TM2_SPACE_START ?= build/flow/final/final.gds
+TM2_SPACE_TOP ?= cdr_seek_chip
+TM2_SPACE_DIR := $(ECO_CHECKS_DIR)/tm2_space
+
+.PHONY: check-tm2-space check-tm2-space-cases check-tm2-space-2-1
+check-tm2-space:
+	python3 scripts/check_tm2_space.py --gds $(TM2_SPACE_GDS) --top $(TM2_SPACE_TOP)
+
+# Bad cases of the wide-line space check
+# Each drawn case must give its listed exit status, and a missing GDS must stop the check as unreadable.
+check-tm2-space-cases:
+	mkdir -p $(TM2_SPACE_DIR)
+	python3 scripts/tm2_space_cases.py --out $(TM2_SPACE_DIR)/cases
+	while read case expected; do \
+		python3 scripts/check_tm2_space.py --gds $(TM2_SPACE_DIR)/cases/$$case.gds --top tm2_case \
+			> $(TM2_SPACE_DIR)/cases/$$case.txt 2>&1; status=$$?; \
+		grep -E '^(FAIL|PASS)' $(TM2_SPACE_DIR)/cases/$$case.txt; \
+		test $$status -eq $$expected || { echo "tm2 space case $$case: exit $$status, expected $$expected"; exit 1; }; \
+		echo "tm2 space case $$case: exit $$status as it must"; \
+	done < $(TM2_SPACE_DIR)/cases/cases.txt
+	python3 scripts/check_tm2_space.py --gds $(TM2_SPACE_DIR)/cases/missing.gds --top tm2_case; \
+		test $$? -eq 2 || { echo "tm2 space case missing: not stopped as unreadable"; exit 1; }
+	echo "tm2 space case missing: stopped as unreadable, as it must"
+
+# Release 2.1's GDS, whose ring sides on TopMetal2 lie 3 um apart, must fail at those two places alone.
+check-tm2-space-2-1:
+	mkdir -p $(TM2_SPACE_DIR)
+	python3 scripts/check_tm2_space.py --gds $(TM2_SPACE_START) --top $(TM2_SPACE_TOP) > $(TM2_SPACE_DIR)/release_2_1.txt; \
+		status=$$?; cat $(TM2_SPACE_DIR)/release_2_1.txt; \
+		test $$status -eq 1 && test "$$(grep -c '^FAIL  TM2.bR at' $(TM2_SPACE_DIR)/release_2_1.txt)" -eq 2 \
+		&& grep -q '^FAIL  TM2.bR at (1311.84, 350.38): 3.000 um apart' $(TM2_SPACE_DIR)/release_2_1.txt \
+		&& grep -q '^FAIL  TM2.bR at (1311.84, 2269.16): 3.000 um apart' $(TM2_SPACE_DIR)/release_2_1.txt \
+		|| { echo "tm2 space: release 2.1's GDS did not fail at its two ring gaps alone"; exit 1; }
+	echo "tm2 space: release 2.1's GDS fails at its two ring gaps alone, as it must"

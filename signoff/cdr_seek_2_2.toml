@@ -8,17 +8,19 @@ synth = "build/eco/synth/netlist.v"
 def = "build/eco/final/final.def"
 gds = "build/eco/final/final.gds"
 
-# release 2.1's layout, which the ECO changes in Metal1 to Metal4 and Via1 to Via3 alone
-# Sign-off holds the layers named here as they were, so they are the six above the ECO's routing. No kept item
-# changes at a spare cell, so no spare needs an exception.
+# release 2.1's layout, which the ECO changes in Metal1 to Metal4 and Via1 to Via3, and in TopMetal2 at the supply
+# ring's two sides on that layer
+# Sign-off holds the layers named here as they were, so they are the five between the ECO's routing and TopMetal2.
+# No kept item changes at a spare cell, so no spare needs an exception.
 [frozen]
 start = "build/flow/final/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.2 fixes SIC_WORD's load order by rewiring release 2.1's routed layout with freed cells and seven spare cells, so every cell, place and fill cell stays, and only the touched nets change, on Metal1 to Metal4"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2"]
+reason = "release 2.2 fixes SIC_WORD's load order by rewiring release 2.1's routed layout with freed cells and seven spare cells, so every cell, place and fill cell stays, and only the touched nets change, on Metal1 to Metal4; it also narrows the supply ring's VDD and VSS sides on TopMetal2 from 9 to 8 um so that they lie 5 um apart, with every via kept"
 
-# size of the ECO, from its edit list
-# The edits touch 103 nets: 61 are routed, 20 of them new, one keeps its wiring less a branch and 41 are removed.
+# size of the ECO, from its edit list and the ring edit
+# The edits touch 103 signal nets: 61 are routed, 20 of them new, one keeps its wiring less a branch and 41 are
+# removed. The ring edit changes the special wiring of the supply nets VDD and VSS.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -37,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 103
+max = 105
 
 # the platform's views, with the pads and bond pads that the pad ring places
 [platform]
