@@ -165,7 +165,12 @@ def describe_grid(layouts, settings, core):
         for layer, width, shape, box in layouts[net]["paths"]:
             outside_core = box[2] <= core[0] + 1 or box[0] >= core[2] - 1 or box[3] <= core[1] + 1 or box[1] >= core[3] - 1
             if shape == "RING":
-                key = (ring_widths.get(width, "other ring"), layer, width)
+                # A ring side that a later edit narrowed is told by its distance from the core: the core ring lies
+                # inside the pad ring's offset.
+                gap = max(core[0] - box[2], box[0] - core[2], core[1] - box[3], box[1] - core[3])
+                kind = ring_widths.get(width) or ("core ring" if gap < setting(settings, "pad_ring_core_offset")
+                                                  else "pad ring")
+                key = (kind, layer, width)
             elif shape == "FOLLOWPIN":
                 key = ("cell rails", layer, width)
             elif shape == "STRIPE" and layer.startswith("TopMetal") and width == mesh_width:
@@ -213,6 +218,11 @@ def describe_grid(layouts, settings, core):
                     texts.append(text)
             place = "; ".join(texts)
         rows.append([kind, layer, ", ".join(widths), place or "not repeated"] + [str(len(found[net])) for net in NETS])
+        if kind == "core ring" and width != setting(settings, "ring_width"):
+            notes.append(f"The core ring's {layer} sides are {number(width)} um wide, not the setting's "
+                         f"{number(setting(settings, 'ring_width'))} um: release 2.2's ECO narrows them on the side of "
+                         f"the gap between VDD and VSS, so that the two lie 5 um apart, as the kit's rule TM2.bR asks "
+                         f"of lines wider than 5 um over a run of more than 50 um.")
 
         # Name ring sides that one net lacks
         if kind in ("core ring", "pad ring"):
