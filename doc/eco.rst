@@ -4,9 +4,10 @@ Release 2.2 ECO
 Release 2.2 is release 2.1's routed layout with SIC_WORD's load order fixed in metal and via layers
 alone (finding U1 of the design review). Every cell, its place and orientation, and every filler cell
 stay those of release 2.1, so 2.1's base masks are reused. The fix moves pins onto freed cells and
-seven spare cells and routes the touched nets again on Metal1 to Metal4. The masks that change are
-Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Via4, Metal5, TopVia1, TopMetal1, TopVia2,
-TopMetal2 and every base layer stay, fill included.
+seven spare cells and routes the touched nets again on Metal1 to Metal4. It also narrows the supply
+ring's two TopMetal2 sides on each of the north and south edges so that they lie 5 um apart (see The
+ring's TopMetal2 gap). The masks that change are Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 and
+TopMetal2. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and every base layer stay, fill included.
 
 Release 2.1 stays as it was signed off. ``rtl/``, ``model/``, ``tb/``, ``tests/``, the flow scripts,
 the constraints in ``constraints/release_2_1`` and ``signoff/cdr_seek.toml`` still build it, and
@@ -71,10 +72,13 @@ when the content of its inputs changes, and its results lie in ``build/eco``.
      - ``route/scratch.def``
      - a scratch session of the router reads the cut DEF, holds every other net as special wiring of
        the same shapes and routes the touched nets on Metal1 to Metal4
-   * - final
+   * - splice
+     - ``final/spliced.def``
+     - splices the new wiring into the cut DEF
+   * - ring
      - ``final/final.def``, ``final/final.gds``
-     - splices the new wiring into the cut DEF, and streams and finishes the GDS with release 2.1's
-       scripts
+     - narrows the ring's facing TopMetal2 sides (``scripts/ring_gap.py``), and streams and finishes
+       the GDS with release 2.1's scripts
 
 No placement, buffering, filler change or antenna repair runs. The router gets no rule of its own
 for the layer at which a gate-side run joins; the strict antenna deck on the final GDS is what shows
@@ -83,6 +87,24 @@ blocked a touched net's pin in a run are released to the router and listed in
 ``eco/released_nets.txt``. ``make eco-estimate`` times the edits on a release 2.1 sign-off run's
 extraction before any layout work, with the touched nets' wires estimated from their pins.
 
+The ring's TopMetal2 gap
+------------------------
+
+The kit's rule TM2.bR keeps TopMetal2 lines 5.0 um apart where one of them is wider than 5.0 um and
+they run side by side for more than 50.0 um. Release 2.1's core ring has its VDD and VSS sides 9 um
+wide and 3 um apart on TopMetal1 and TopMetal2, and on TopMetal2 the north and south sides run side
+by side for 1,916 um, so its GDS breaks the rule at (1311.84, 350.38) and (1311.84, 2269.16). The
+kit's DRC deck, which sign-off's ``drc`` runs, gives no marker for this rule: run on two TopMetal2
+lines 9 um wide, 3 um apart and 100 um long, and on release 2.1's GDS, its TopMetal2 table reported
+nothing (run r39). ``scripts/check_tm2_space.py`` measures the rule instead.
+
+The ring step narrows each of those four sides from 9 to 8 um on the side of the gap, so that their
+outer edges stay and the sides lie 5 um apart. Every via stays where it is: the TopVia2 arrays that
+join the ring to the TopMetal1 mesh and ring sides keep their cuts, and each keeps its own TopMetal2 of
+the old 9 um width over its 7.78 um, where the sides lie 4 um apart over less than 50 um. So only the
+TopMetal2 mask changes, by 7,152 um2 (``make check-masks``). TopMetal1 has no such rule, and its ring
+sides stay 9 um wide and 3 um apart.
+
 Sign-off
 --------
 
@@ -90,9 +112,10 @@ Sign-off reads ``signoff/cdr_seek_2_2.toml``. It takes the same locked limits as
 is the locked code with the copy's vector files, ``equiv`` compares the ECO's netlist with the patched
 RTL synthesized afresh, and ``rtl`` compares it with the patched RTL. Its ``[frozen]`` table starts from
 release 2.1's final DEF and keeps ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order``
-and ``outline``. Sign-off holds the layers that ``layers`` names unchanged, so the table names the six
-above Metal4. Its goals allow no cell to be added, removed, sized or moved and at most 103 nets to be
-rerouted, the edit list's count.
+and ``outline``. Sign-off holds the layers that ``layers`` names unchanged, so the table names the five
+between Metal4 and TopMetal2: Via4, Metal5, TopVia1, TopMetal1 and TopVia2. Its goals allow no cell to
+be added, removed, sized or moved and at most 105 nets to be rerouted: the edit list's 103 signal nets
+and the supply nets VDD and VSS, whose ring sides the ring step narrows.
 
 The own checks of release 2.2 read its final netlist and DEF:
 
@@ -102,10 +125,15 @@ The own checks of release 2.2 read its final netlist and DEF:
    * - Target
      - What it checks
    * - ``check-wiring``, ``check-wiring-cases``
-     - every net outside the changed list, the clock and supply nets included, has release 2.1's
-       wiring and connections, and every cell and pin its place
+     - every net outside the changed list, the clock and supply nets included, has the wiring and
+       connections of release 2.1's DEF after the same ring step, and every cell and pin its place;
+       against release 2.1's DEF as it is, only VDD and VSS differ
    * - ``check-masks``, ``check-masks-cases``
-     - the GDS differs from release 2.1's only on Metal1 to Metal4 and Via1 to Via3
+     - the GDS differs from release 2.1's only on Metal1 to Metal4, Via1 to Via3 and TopMetal2
+   * - ``check-tm2-space``, ``check-tm2-space-cases``, ``check-tm2-space-2-1``
+     - no space under 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than
+       50.0 um (the kit's rule TM2.bR); seven drawn two-line cases and a missing file give their
+       listed exit status, and release 2.1's GDS fails at its two ring gaps alone
    * - ``check-antenna-strict``, ``check-antenna-strict-cases``
      - the kit's antenna deck, made stricter at run time so that a driver joined only by a higher
        metal does not count, shows no ratio over the kit's limit

@@ -7,11 +7,12 @@ its results over SPI. These notes are for the teams that take the chip on: packa
 and the next design team.
 
 Every figure below names the run that gave it. The views described here are those of release 2.2's
-layout from the release run r38 (commit a9db079, the release commit), built with ``make handoff-2.2``
+layout from the release run r39 (commit ac72afa, the release commit), built with ``make handoff-2.2``
 (``handoff-repeat``, ``handoff-check``, ``handoff-check-cases`` and ``handoff-record`` on the ECO's
 final layout and that run's sign-off parasitics) and listed in ``handoff/manifest.txt``. Release 2.2
-is release 2.1's layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3
-(``doc/eco.rst``), so its die, pads, pins and cells are release 2.1's, and its pad list equals 2.1's
+is release 2.1's layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3, and
+the supply ring's TopMetal2 sides narrowed to lie 5 um apart (``doc/eco.rst``), so its die, pads,
+pins and cells are release 2.1's, and its pad list equals 2.1's
 row for row. The count, sides, order, names, cells and supplies of the pads are those of release 1.1
 (``doc/pad_list.rst``). Where a section below names a run of release 1.x, 2.0 or 2.1 (r10 to r29),
 its figure is that release's and was not taken again for 2.2. Releases 1.0, 1.1, 2.0 and 2.1 are
@@ -73,11 +74,11 @@ that you can rebuild the views and compare.
      - ``scripts/handoff_manifest.py``
 
 Netlists leave out the cells that carry no signal: bond pads, pad corners, pad fillers and row
-fill. Both netlists hold the same 48,199 instances in release 2.2 (r34, r38), 1,608 of them spare
+fill. Both netlists hold the same 48,199 instances in release 2.2 (r34, r38, r39), 1,608 of them spare
 cells, seven of which carry the fix. The board nets, which run from a port to its pad through the
 bond pad's own metal, have no routed wire and so no entry in the SPEF, and the 1,065 open outputs of
 the unused spare cells and the 28 of the freed cells that drive nothing drive no net at all. The
-consumer check counts all 1,132 among the drivers without parasitics (r34, r38).
+consumer check counts all 1,132 among the drivers without parasitics (r34, r38, r39).
 
 The ``func`` and ``bist`` SDC views time ``spi_mosi`` from the falling edge of ``spi_sck`` with the
 interface guide's 40 ns, and ``spi_cs_n`` from the rising edge. At 10 MHz the path from
@@ -182,7 +183,7 @@ model session writes. It checks first that the writer's arc is the one that this
 and fails otherwise. ``rst_n`` also reaches the input of the reset bypass multiplexer, which case
 analysis disables and no clock captures, but which the bound still times (up to 0.15 ns worse than
 its flip-flops). That budget is put on every bound arc of ``rst_n``, so a single clock's arc of
-``rst_n`` can read pessimistic (by 1.721 ns for ``clk_adc`` at the slow corner in r38) while the port
+``rst_n`` can read pessimistic (by 1.721 ns for ``clk_adc`` at the slow corner in r38 and r39) while the port
 as a whole agrees with flat timing.
 
 The script also sets the ``voltage_map`` of IOVDD to the pad ring's supply in the kit's pad Liberty
@@ -641,9 +642,9 @@ Known limits and open items
      - 46.04 mW, over the 45.0 mW goal, which sign-off's 37.96 mW meets
      - r34
 
-For release 2.2, sign-off passed every check on its release bars in r38
-(``runs/r38_release_signoff_2_2.rst``), with the corrected SPI input delay, and before it in r34 on
-the same layout, with worst setup slack +0.749 ns and worst hold slack +0.083 ns, as for release 2.1
+For release 2.2, sign-off passed every check on its release bars in r39
+(``runs/r39_release_signoff_2_2.rst``), with the ring's TopMetal2 sides 5 um apart, before it in r38
+on a9db079, with the corrected SPI input delay, and in r34 on 500dab7, with worst setup slack +0.749 ns and worst hold slack +0.083 ns, as for release 2.1
 in r28. For release 1.1, sign-off passed every check in r16 (``runs/r16_eco_record_signoff.rst``) and on its
 release bars in r17 (``runs/r17_release_signoff_1_1.rst``). Worst setup slack is +0.557 ns (the
 ``bist_fail`` output) and worst hold slack +0.048 ns. For release 1.0, r12 passed every check on its

@@ -4,16 +4,26 @@ Release notes
 Version 2.2
 -----------
 
-Version 2.2 of the CDR seek chip is commit a9db079: release 2.1's routed layout with SIC_WORD's
-load order fixed in metal and via layers alone (finding U1 of the design review, commit 500dab7).
+Version 2.2 of the CDR seek chip is commit ac72afa: release 2.1's routed layout with SIC_WORD's
+load order fixed in metal and via layers alone (finding U1 of the design review, commit 500dab7),
+the SPI input delay corrected (a9db079), and the supply ring's TopMetal2 sides 5 um apart (ac72afa).
 Every cell, its place and orientation, and every filler cell are those of release 2.1, so 2.1's base
 masks are reused. Its sign-off configuration is ``signoff/cdr_seek_2_2.toml``, and ``doc/eco.rst``
-describes how it is built. Run r38 rebuilt it from a clean clone of a9db079 with an empty build
+describes how it is built. Run r39 rebuilt it from a clean clone of ac72afa with an empty build
 folder and the locked files beside it (``make signoff SIGNOFF_FLAGS=--release``) and gave SIGNOFF
 PASS on sign-off's release bars, with the locked files compared, nothing on the pending list and
-every own check passing. It built the same final DEF and netlist as runs r34 (release bars) and r35
-(``--record``, with the kit's extra DRC rules), which both gave SIGNOFF PASS on 500dab7. Figures
-below come from run r34 and the edit list of run r32 unless another run is named.
+every own check passing. Runs r34 (release bars) and r35 (``--record``, with the kit's extra DRC
+rules) gave SIGNOFF PASS on 500dab7, and r38 on a9db079, whose final DEF differs from ac72afa's in
+the ring alone. Figures below come from run r34 and the edit list of run r32 unless another run is
+named.
+
+ac72afa narrows the core ring's VDD and VSS sides on TopMetal2 from 9 to 8 um, each on the side of
+the gap, so that they lie 5 um apart. TopMetal2 lines wider than 5 um must lie 5 um apart where they
+run side by side for more than 50 um (the kit's rule TM2.bR); in a9db079's GDS, as in release 2.1's,
+the sides lie 3 um apart over 1,916 um, at (1311.84, 350.38) and (1311.84, 2269.16). The kit's DRC
+deck, which sign-off runs, gives no marker for this rule, so the own check ``check-tm2-space``
+measures it: no marker on ac72afa's GDS, and release 2.1's fails at those two places alone (run
+r39). Every via stays where it is.
 
 a9db079 keeps 500dab7's layout and corrects its constraints. ``spi_mosi``'s input delays of 40 ns
 and 0 ns count from the falling SCK edge that launches the bit, as the interface guide states;
@@ -53,14 +63,18 @@ What changed
    * - setup and hold, worst of every mode and corner
      - +0.749 ns and +0.083 ns (run r28)
      - +0.749 ns and +0.083 ns
+   * - supply ring's north and south sides on TopMetal2
+     - 9 um wide and 3 um apart, breaking TM2.bR at two places
+     - 8 um wide and 5 um apart, with their outer edges and every via kept (ac72afa)
 
 Masks
 ~~~~~
 
-Seven masks change: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, with their fill. Every other
-mask of release 2.1 is reused: all front-end and contact layers, Via4, Metal5, TopVia1, TopMetal1,
-TopVia2 and TopMetal2. ``make check-masks`` compared the GDS of both releases layer by layer and
-found differences on those seven alone.
+Eight masks change: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, with their fill, for U1,
+and TopMetal2 at the ring's sides (7,152 um2, no fill changed). Every other mask of release 2.1 is
+reused: all front-end and contact layers, Via4, Metal5, TopVia1, TopMetal1 and TopVia2. ``make
+check-masks`` compared the GDS of both releases layer by layer and found differences on those eight
+alone (run r39).
 
 For the host
 ~~~~~~~~~~~~
@@ -87,6 +101,9 @@ Known weaknesses
   to about 276 um on the east side. No metal-only fix flow other than this ECO's scripts exists.
 * The weaknesses of release 2.1 listed below still hold, the SRAM power counted by accesses among
   them.
+* Sign-off's DRC does not check TM2.bR (the kit's deck gives no marker even on two 9 um lines 3 um
+  apart over 100 um); the own check stands in for it. Release 2.1's GDS, and the earlier GDS of
+  release 2.2 (a9db079, 500dab7), break it at the ring.
 
 Version 2.1
 -----------

@@ -410,3 +410,15 @@ reach the stage that gives the figure.
      - \-
      - 835,147 (56.76%)
      - :doc:`r37_mosi_input_delay_2_2`
+   * - r39
+     - ac72afa
+     - release run of release 2.2 with the supply ring's TopMetal2 sides 5 um apart: SIGNOFF PASS on
+       the release bars, every own check passing, the TopMetal2 space check among them
+     - +0.749 (func and bist, slow)
+     - 0.00
+     - +0.083 (fast)
+     - none
+     - 0 in sign-off's routing check; kit DRC clean with the main deck; no TM2.bR marker by the own
+       check
+     - 835,147 (56.76%)
+     - :doc:`r39_release_signoff_2_2`

@@ -136,7 +136,8 @@ pad carries by abutment. Two rings sit in the 45 um channel:
      - Width, spacing, place (um)
    * - main ring
      - TopMetal1 (vertical sides), TopMetal2 (horizontal sides)
-     - 9 wide, 3 apart, 2 from the core
+     - 9 wide, 3 apart, 2 from the core; in release 2.2 the TopMetal2 sides are 8 wide and 5 apart,
+       with the same outer edges
    * - pad ring joint
      - Metal5 (horizontal), TopMetal1 (vertical)
      - 7 wide, 3 apart, 26 from the core, strapped to the pad rails
@@ -155,6 +156,12 @@ east and west pads by vias, but on the north and south edges the strap would be 
 TopMetal1 rail, so the outer Metal5 and TopMetal1 ring makes the pad joints on every side. The mesh
 crosses both rings and ties them together. Metal1 rails join the TopMetal1 mesh by via stacks, and
 the SRAM straps join it through TopVia1. TopMetal2 carries supplies only.
+
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um must lie 5 um apart (the
+kit's rule TM2.bR). The power grid stage builds both ring layers 9 um wide and 3 um apart, as in
+release 2.1's layout, and release 2.2's ECO narrows the TopMetal2 sides to 8 um on the side of the
+gap, keeping every via, so that they lie 5 um apart (Release 2.2 ECO, "The ring's TopMetal2 gap").
+TopMetal1 has no such rule.
 
 Note that the grid generator leaves out the TopMetal1 sides of the VSS pad ring joint on east and
 west, without a warning. The east and west VSS pads therefore join the grid through the mesh

@@ -10,7 +10,7 @@ channel, which the host reads over SPI. It is a flat core of standard cells and 
 
 ![Routed chip, release 2.2](doc/images/routed.png)
 
-The picture shows the routed chip of release 2.2 (run r34) on its 1,894.08 um core (die 2,624.08 um
+The picture shows the routed chip of release 2.2 (run r39) on its 1,894.08 um core (die 2,624.08 um
 square): the four capture banks along the south edge, the LDPC memories in the north-east, the pilot
 and result RAMs on the west edge, and the pad ring with bond pads. The white squares mark the 67
 spare cell clusters, the yellow lines the nets that release 2.2 changed, and the orange squares the
@@ -20,14 +20,28 @@ seven spare cells that it took. `doc/images/eco_region_2_2.png` shows that regio
 
 | Release | Commit | Sign-off | What it is |
 |---|---|---|---|
-| 2.2 | a9db079 (run r38); first signed off at 500dab7 (runs r34, r35) | **SIGNOFF PASS** on the release bars, run r38, with the locked files compared and every own check passing, the MOSI path check among them; r34 and recording run r35 also SIGNOFF PASS on 500dab7 | release 2.1's routed layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3 alone (U1), with seven spare cells; the guide and a test stand-in corrected for U2; since a9db079, `spi_mosi` timed from the falling SCK edge that launches it |
+| 2.2 | ac72afa (run r39); before it a9db079 (run r38) and 500dab7 (runs r34, r35) | **SIGNOFF PASS** on the release bars, run r39, with the locked files compared and every own check passing, the TopMetal2 space check among them; r38 on a9db079 and r34, r35 on 500dab7 also gave SIGNOFF PASS, but their GDS breaks the kit's rule TM2.bR at the supply ring, which sign-off's DRC does not show | release 2.1's routed layout with SIC_WORD's load order fixed in Metal1 to Metal4 and Via1 to Via3 (U1), with seven spare cells; the guide and a test stand-in corrected for U2; since a9db079, `spi_mosi` timed from the falling SCK edge that launches it; since ac72afa, the supply ring's TopMetal2 sides 5 um apart |
 | 2.1 | e526d16 (runs r28, r29) | **SIGNOFF PASS** on the release bars, run r28, with the locked files compared and every own check passing; recording run r29 also SIGNOFF PASS, with the extra DRC rules | release 2.0 with the sequencer's lock rule (Q1) and 67 spare cell clusters, on an outline set again at its RTL freeze |
 | 2.0 | 52690b0 (runs r24, r25) | **SIGNOFF PASS** on the release bars, run r25, every own check passing; recording run r24 also SIGNOFF PASS | register clock gating and `scan_out` held low outside scan mode, on an outline set again at its RTL freeze |
 | 1.1 | 56c2b7f | **SIGNOFF PASS** on the release bars, run r17; recording run r16 also SIGNOFF PASS | release 1.0's routed layout with a functional ECO that fixes P1 and P2 |
 | 1.0 | ea9c6ea | **SIGNOFF PASS** on the release bars, run r12; recording run r13 | the first release; has the known faults P1 and P2 |
 
-**Release 2.2 is commit a9db079, signed off by run r38.** It is the layout of 500dab7 with corrected
-constraints: `spi_mosi`'s 40 ns and 0 ns input delays count from the falling edge of SCK that
+**Release 2.2 is commit ac72afa, signed off by run r39.** It is a9db079's layout with the supply
+ring's VDD and VSS sides on TopMetal2 narrowed from 9 to 8 um on the side of the gap, so that they lie
+5 um apart: TopMetal2 lines wider than 5 um must lie 5 um apart where they run side by side for more
+than 50 um (the kit's rule TM2.bR), and the GDS of a9db079, like release 2.1's, has them 3 um apart
+over 1,916 um, at (1311.84, 350.38) and (1311.84, 2269.16). Sign-off's DRC does not show this: the
+kit's deck gave no TM2.bR marker on release 2.1's GDS, nor on two 9 um lines 3 um apart over 100 um
+(run r39). The own check `check-tm2-space` measures the rule; it passes on ac72afa's GDS and fails
+release 2.1's at those two places alone. Every via stays, so against a9db079 only the TopMetal2 mask
+changes (7,152 um2), and sign-off's `frozen` check holds the five layers from Via4 to TopVia2
+(`doc/eco.rst`, "The ring's TopMetal2 gap"). Run r39 built ac72afa from a clean clone with an
+empty build folder and the locked files beside it, by one `make signoff SIGNOFF_FLAGS=--release`,
+and gave **SIGNOFF PASS** on the release bars (32 checks, `frozen` 11 of 11 with 105 nets rerouted,
+DRC and LVS clean) with every own check passing, the TopMetal2 space check among them; power, slack,
+cells and signal wire are r38's (`runs/r39_release_signoff_2_2.rst`).
+
+a9db079 is the layout of 500dab7 with corrected constraints: `spi_mosi`'s 40 ns and 0 ns input delays count from the falling edge of SCK that
 launches the bit, as the interface guide states, where 500dab7 counted them from the rising edge.
 Run r38 built a9db079 from a clean clone with an empty build folder and the locked files beside it,
 by one `make signoff SIGNOFF_FLAGS=--release`, and gave **SIGNOFF PASS** on the release bars with
@@ -38,8 +52,8 @@ fast corner, where the old reference gave +55.900 and +0.840 ns (`make check-mos
 and r38). Release 2.1's layout is rebuilt from the constraints that built it, kept in
 `constraints/release_2_1`, because with the corrected ones synthesis and layout would no longer
 give 2.1's hashes; sign-off, the own checks and the hand-off views read the corrected constraints,
-and the hand-off views were built again from r38 (`runs/r38_release_signoff_2_2.rst`). The figures
-below come from r34 where r38 gave the same. The commits after a9db079 change documents, run
+and the hand-off views were built again from r38 and then from r39. The figures below come from
+r34 where r38 and r39 gave the same. The commits between a9db079 and ac72afa change documents, run
 records, and the printed decode time and decode stand-in of two unit benches (run r36); none
 changes the design, the constraints or the layout flow.
 
@@ -55,8 +69,8 @@ kit's extra DRC rules from a clean clone of the same commit with the locked file
 gave **SIGNOFF PASS** with every own check passing, built the same final DEF and netlist, and wrote the committed figures
 unchanged (`runs/r35_record_signoff_2_2.rst`). U1's payload cases fail on 2.1's RTL and pass on 2.2's (run r30), and
 pass on 2.2's final netlist and fail on 2.1's (`make check-sic-netlist`, on r34's netlist). The masks
-that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4; every other mask of release 2.1
-is reused (`doc/release_notes.rst`).
+that change are Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 and, since ac72afa, TopMetal2; every
+other mask of release 2.1 is reused (`doc/release_notes.rst`).
 
 Closed in release 2.2: SIC_WORD holds payload bits 0 to 31 in transmission order (U1), with 37 LDPC
 unit cases of known payloads that fail on 2.1's RTL and pass on the patch (run r30), the vector files
@@ -66,7 +80,7 @@ via layers alone on 2.1's base, with the edit list taken from 2.1's netlist (134
 spare cells, thirteen freed inverters, no cell added, moved or sized) and timed on 2.1's extraction
 before layout (run r32); the touched nets routed in a scratch session with every other net held,
 and sign-off's `frozen` check keeping the base layers, clock tree, ports, pins, pin order, outline
-and the six layers above Metal4; the wiring of every other net, the mask-by-mask comparison of the
+and the layers above Metal4 (since ac72afa the five from Via4 to TopVia2); the wiring of every other net, the mask-by-mask comparison of the
 GDS and the strict antenna deck as own checks; the guide, the README and 2.1's notes saying what a
 seek that ends by itself does (U2), with the host bench's stand-in corrected and a self-stop case at
 20 and 63 iterations (run r31); the correlator's two lanes in the specification and MER's reading at
@@ -78,10 +92,24 @@ specification and the interface guide give what the RTL does, measured in run r3
 prints), a seek's sample 0 from the SCK edge of the command, when a step's unit starts and `irq`
 rises, a raw capture's first sample, the steps inside a seek, the capture results after a late ADC
 reset, the first frame after `rst_n`, the rotator's arithmetic, and the `scan_shift` output delay
-and the `spi_cs_n` crossing in the constraints section.
+and the `spi_cs_n` crossing in the constraints section. Since ac72afa: the supply ring's TopMetal2
+sides 5 um apart, which the kit's rule TM2.bR asks for (`cdr_seek-2.2:drc:rule/TM2.bR`, 2 places in
+a9db079's GDS, none in ac72afa's), with the own check `check-tm2-space`, its seven drawn cases and a
+missing file (`check-tm2-space-cases`), and release 2.1's GDS failing it at its two ring gaps alone
+(`check-tm2-space-2-1`); every via kept, and only the TopMetal2 mask changed against a9db079.
 
 Open and known weaknesses:
 
+* Sign-off's DRC runs the kit's deck, whose TM2.bR gives no marker even on two 9 um TopMetal2 lines
+  3 um apart over 100 um (run r39), so sign-off does not check that rule; the own check
+  `check-tm2-space` stands in for it on release 2.2. Other rules of that deck were not probed.
+* The GDS of release 2.1, and so that of a9db079 (run r38) and 500dab7 (runs r34, r35), which keep its
+  ring, has the 3 um TopMetal2 gap that breaks TM2.bR at (1311.84, 350.38) and (1311.84, 2269.16)
+  (`check-tm2-space-2-1`). Their commits still build them as they were. Releases 2.0, 1.1 and 1.0 were
+  neither rebuilt nor measured.
+* The ring's TopMetal1 sides stay 9 um wide and 3 um apart, which the kit has no rule against, and
+  each TopVia2 array on a narrowed TopMetal2 side keeps its own 9 um of TopMetal2 over 7.78 um, where
+  the sides lie 4 um apart over that length.
 * Release 2.1's layout is still built from `constraints/release_2_1`, which times `spi_mosi` from
   the rising SCK edge, because the frozen base must keep its hashes. Six delay cells that its hold
   repair put behind the `spi_mosi` pad (3.8 ns at the slow corner) are no longer needed for hold and
@@ -96,7 +124,7 @@ Open and known weaknesses:
 * With every equalized value saturated, MER reads 255 (63.75 dB) with valid set, which a blending
   host would take for an excellent signal (interface guide, MER).
 * The `[frozen]` table's `layers` are the layers that sign-off holds unchanged, so the configuration
-  names the six kept layers above Metal4 rather than the seven that the fix changes, and it lists no
+  names the five kept layers from Via4 to TopVia2 rather than the eight that the fixes change, and it lists no
   spare under `except`, since no kept item changes at a spare and sign-off fails an `except` name
   that matches nothing. The release notes name the masks that change.
 * The host unit mutant `rule_without_lock` now survives: with the stand-in keeping its lock on
@@ -118,7 +146,8 @@ Open and known weaknesses:
   iterations later, 78,933 cycles at 20 and 248,310 at 63 in run r36 (interface guide, "Loss of
   lock"). This is release 2.0's behaviour, now documented.
 
-Release 2.2 is release 2.1's layout with the patch `eco/release_2_2.patch`, built and signed off by
+Release 2.2 is release 2.1's layout with the patch `eco/release_2_2.patch` and the ring's TopMetal2
+gap opened, built and signed off by
 `make signoff` with `signoff/cdr_seek_2_2.toml` (`doc/eco.rst`). Release 2.1 is still built by the
 files at its own paths and signed off by `make signoff-2.1`. The lock moved on with release 2.2 (the
 die bound is now 2.1's), so releases before 2.2 are rebuilt from their own commits without the
@@ -143,7 +172,7 @@ those of the patched copy.
 | Hold in every mode at every corner | worst +0.083 ns (fast corner) | r34, r38 |
 | Static IR drop at most 2% per rail at 1.25 times the workload's power | 0.305% at 1.25 times 37.96 mW | r34 |
 | Supply current density within 70% of the LEF limit at 1.25 times that power | worst 28.5% of that share; worst via 51.0% read per um2 of cut | r34 |
-| DRC and LVS on the final GDS with seal ring and fill | clean with the main deck and density rules (r34) and with the extra rules (r35); LVS 26 of 26 | r34, r35 |
+| DRC and LVS on the final GDS with seal ring and fill | clean with the main deck and density rules, LVS 26 of 26; TM2.bR by the own check: no marker (a9db079's GDS: 2); the extra rules ran on 500dab7's GDS only (r35, clean) | r39 |
 | Six scan chains balanced within one flip-flop, every flip-flop shifting | 1,100 to 1,101 flip-flops a chain; scan shift through all six passes on the final netlist | r34 |
 | Spare cells for metal-only fixes, within about 200 um of every cell | 67 clusters, 1,601 cells left after the fix took 7; farthest placed cell 227.0 um, limit 240 um | r34 |
 | Bench on RTL, synthesized and final netlists; coverage; mutants; planted faults | all pass; 97.04% lines, 96.20% branches; 27 of 30 and 18 of 20 mutants; 23 of 23 faults caught, U1's and Q1's among them | r34 |
