@@ -559,11 +559,12 @@ Power and grid
      - 47.45 mW
      - r34
    * - static drop at 1.25 times, against 2% of 1.08 V
-     - 0.305% on the worst net (``doc/grid_report.rst``)
-     - r34
+     - 0.305% (3.30 mV) on the worst net (``doc/grid_report.rst``)
+     - r39
    * - worst supply current density at 1.25 times
-     - 28.5% of 70% of the LEF limit (VDD, a Metal1 grid wire); worst via 51.0% read per um2 of cut
-     - r34
+     - 28.5% of 70% of the LEF limit (VDD, a Metal1 grid wire); worst via 51.1% read per um2 of cut
+       (VDD, Via1)
+     - r39
 
 The core takes its supply through six VDD and six VSS pads, two of each on the north and south
 edges and one of each on the east and west. IOVDD and IOVSS have two pads each. The grid report

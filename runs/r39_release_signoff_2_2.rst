@@ -46,9 +46,11 @@ Sign-off
 TopVia1, TopMetal1 and TopVia2, and gave cells_added=0, cells_removed=0, cells_resized=0,
 cells_moved=0 and nets_rerouted=105 (the 103 signal nets and VDD and VSS). Power was 37.96 mW, the
 worst setup and hold slack +0.749 ns and +0.083 ns, the synthesis 39,994 cells and the signal wire
-2,417,419 um, as in r38. The static drop of the worse rail at 1.25 times the workload's power is
-3.30 mV, 0.305% (r34: 3.29 mV), and the worst via's current density 51.1% of its share (r34: 51.0%),
-in the grid report built from this run.
+2,417,419 um, as in r38. Of the synthesis's cells, 38,253 are logic cells, buffers and ties
+aside (the ``size`` check's figure ``logic_cells``, read from this run's report). The static drop
+of the worse rail at 1.25 times the workload's power is 3.30 mV, 0.305% (r34: 3.29 mV), and the
+worst via's current density 51.1% of its share (r34: 51.0%), in the grid report built from this
+run.
 
 Own checks
 ----------

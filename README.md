@@ -164,14 +164,14 @@ those of the patched copy.
 |---|---|---|
 | Power of the peak workload at the slow corner at most 45.0 mW | 37.96 mW (2.1: 37.94 mW) | r34 |
 | Beacon search lane-cycles at most 280,000 | 133,150 cycles at two lanes, 266,300 lane-cycles | r34 |
-| Sign-off size ceiling 62,000 cells | 39,971 synthesized cells (fresh synthesis of the patched RTL), 38,280 logic cells | r34 |
+| Sign-off size ceiling 62,000 cells | 39,994 synthesized cells (fresh synthesis of the patched RTL with the corrected constraints), 38,253 logic cells | r38, r39 (logic cells read in r39) |
 | Die within the locked bound of 6,885,796 um2 | 2,624.08 um square (6,885,796 um2), 1,894.08 um core, 56.76% routed, release 2.1's outline | r34 |
 | Setup in every mode at every corner | worst +0.749 ns (func and bist, slow) | r34, r38 |
 | SPI data input, 40 ns after the falling SCK edge, sampled on the next rising edge at 10 MHz | `spi_mosi` to `u_core.u_spi.request_data[0]`: setup +5.900 ns (slow), hold +50.840 ns (fast), in func and bist | r38 (`make check-mosi-path`) |
 | Clock gate enables within 7.8 ns of the launching edge at the slow corner | latest 6.833 ns of 651 gates on the core clock; gating setup +1.773 ns, hold +0.285 ns in every mode and corner | r34 (gate slack report) |
 | Hold in every mode at every corner | worst +0.083 ns (fast corner) | r34, r38 |
-| Static IR drop at most 2% per rail at 1.25 times the workload's power | 0.305% at 1.25 times 37.96 mW | r34 |
-| Supply current density within 70% of the LEF limit at 1.25 times that power | worst 28.5% of that share; worst via 51.0% read per um2 of cut | r34 |
+| Static IR drop at most 2% per rail at 1.25 times the workload's power | 0.305% (3.30 mV) at 1.25 times 37.96 mW | r39 (grid report) |
+| Supply current density within 70% of the LEF limit at 1.25 times that power | worst 28.5% of that share; worst via 51.1% read per um2 of cut | r39 (grid report) |
 | DRC and LVS on the final GDS with seal ring and fill | clean with the main deck and density rules, LVS 26 of 26; TM2.bR by the own check: no marker (a9db079's GDS: 2); the extra rules ran on 500dab7's GDS only (r35, clean) | r39 |
 | Six scan chains balanced within one flip-flop, every flip-flop shifting | 1,100 to 1,101 flip-flops a chain; scan shift through all six passes on the final netlist | r34 |
 | Spare cells for metal-only fixes, within about 200 um of every cell | 67 clusters, 1,601 cells left after the fix took 7; farthest placed cell 227.0 um, limit 240 um | r34 |
